@@ -399,7 +399,7 @@ c-1   ``bank_cluster``      window row, bank and address from the command  macro
 c     ``window_bank``       read of the word of row ``w``                  macro output
 c+1   ``bank_cluster``      frame and bank select, 4 to 1                  candidate word
 c+2   ``bank_cluster``      pixel shift by ``dx mod 8``                    lane operands
-c+3   ``cost_lane``         circular difference, ``min(m_a, m_b)``         difference, weight
+c+3   ``cost_lane``         difference and weight, weak-pixel rule         difference, weight
 c+4   ``cost_lane``         product                                        lane cost, 15 bits
 c+5   ``bank_cluster``      sum of the eight lanes                         partial cost, 18 bits
 c+6   ``cost_tree``         transfer to the centre                         four partial costs

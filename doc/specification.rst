@@ -97,8 +97,8 @@ gx              gy              o
 >= 0            < 0             (256 - q) mod 256
 =============== =============== ======================
 
-A flat pixel (both differences zero) has ``o = 0`` and ``m = 0``, so it adds
-nothing to any cost.
+A flat pixel (both differences zero) has ``o = 0`` and ``m = 0``. The cost
+treats it as a weak pixel (section Cost).
 
 Window memory
 -------------
@@ -168,6 +168,23 @@ Cost lanes compare a reference pixel ``a`` with a window pixel ``b``:
    difference = min(d, 256 - d)                range 0 .. 128
    weight = min(a.m, b.m)                      range 0 .. 151
    lane = difference * weight                  range 0 .. 19,328
+
+A pixel whose log magnitude is below 48 (a gradient magnitude of 3 or less) is
+weak. Its orientation is set by noise or, for a flat pixel, is 0, so it is not
+compared. A weak pixel against a strong one costs a quarter turn at the larger
+magnitude, and two weak pixels cost nothing:
+
+.. code-block:: text
+
+   a weak, b weak                lane = 0
+   one of a and b weak           lane = 64 * max(a.m, b.m)   range 3,072 .. 9,664
+   neither weak                  lane = difference * weight
+
+Without this rule a candidate in a flat area would score 0 against any
+reference, because its weight is 0, and would beat the true match of a block
+on a strong edge, whose noise costs a little in every lane. A quarter turn is
+the mean difference of two unrelated orientations, so a flat area scores like
+an unrelated texture.
 
 The match cost of a candidate is the sum of its 64 lanes (at most 1,236,992),
 plus 16 times the penalty of the candidate's class (at most 4,080). The total

@@ -19,6 +19,11 @@ WINDOW_ROWS = 40
 CANDIDATES = 11
 COST_MAX = 65535
 
+# a pixel whose log magnitude is below this (gradient magnitude 3 or less)
+# has no usable orientation
+WEAK_MAGNITUDE = 48
+WEAK_DIFFERENCE = 64
+
 ZERO, SPATIAL, TEMPORAL, UPDATE = range(4)
 CANDIDATE_CLASS = (ZERO, SPATIAL, SPATIAL, SPATIAL, SPATIAL,
                    TEMPORAL, TEMPORAL, TEMPORAL, TEMPORAL, UPDATE, UPDATE)
@@ -185,8 +190,15 @@ def orientation_difference(a, b):
 
 
 def lane_cost(reference, candidate):
+    reference = np.asarray(reference, dtype=np.int64)
+    candidate = np.asarray(candidate, dtype=np.int64)
+    reference_weak = (reference >> 8) < WEAK_MAGNITUDE
+    candidate_weak = (candidate >> 8) < WEAK_MAGNITUDE
     difference = orientation_difference(reference & 0xFF, candidate & 0xFF)
     weight = np.minimum(reference >> 8, candidate >> 8)
+    one_weak = reference_weak != candidate_weak
+    difference = np.where(one_weak, WEAK_DIFFERENCE, np.where(reference_weak, 0, difference))
+    weight = np.where(one_weak, np.maximum(reference >> 8, candidate >> 8), weight)
     return difference * weight
 
 

@@ -97,9 +97,35 @@ def test_circular_difference(a, b, expected):
 
 
 def test_lane_weight_is_smaller_magnitude():
-    reference = np.array([(40 << 8) | 10])
+    reference = np.array([(60 << 8) | 10])
     candidate = np.array([(90 << 8) | 250])
-    assert int(model.lane_cost(reference, candidate)[0]) == 16 * 40
+    assert int(model.lane_cost(reference, candidate)[0]) == 16 * 60
+
+
+@pytest.mark.parametrize("reference, candidate, expected", [
+    ((0 << 8) | 0, (120 << 8) | 0, 64 * 120),
+    ((120 << 8) | 0, (0 << 8) | 0, 64 * 120),
+    ((47 << 8) | 3, (48 << 8) | 3, 64 * 48),
+    ((47 << 8) | 3, (16 << 8) | 200, 0),
+    ((48 << 8) | 3, (48 << 8) | 5, 2 * 48),
+    ((151 << 8) | 0, (0 << 8) | 128, 64 * 151),
+])
+def test_weak_pixels(reference, candidate, expected):
+    assert int(model.lane_cost(np.array([reference]), np.array([candidate]))[0]) == expected
+
+
+def test_flat_area_loses_to_a_noisy_true_match():
+    # a horizontal ramp (orientation 0, strong magnitude) against its own
+    # match with one code of noise a pixel and against a flat area
+    rng = np.random.default_rng(5)
+    magnitude = 100
+    reference = np.full((8, 8), magnitude << 8, dtype=np.int64)
+    noisy = reference | rng.choice([1, 255], size=(8, 8))
+    flat = np.zeros((8, 8), dtype=np.int64)
+    true_cost = int(model.lane_cost(reference, noisy).sum())
+    flat_cost = int(model.lane_cost(reference, flat).sum())
+    assert true_cost == 64 * magnitude
+    assert flat_cost == 64 * 64 * magnitude
 
 
 # candidates

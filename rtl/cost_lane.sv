@@ -14,6 +14,10 @@ module cost_lane
   logic [7:0]                forward_difference;
   logic [7:0]                backward_difference;
   logic                      wraps;
+  logic [7:0]                circular_difference;
+  logic                      reference_weak;
+  logic                      window_weak;
+  logic                      reference_smaller;
   logic [7:0]                difference;
   logic [7:0]                weight;
   logic [7:0]                difference_q;
@@ -35,8 +39,28 @@ module cost_lane
   assign forward_difference = reference_q[7:0] - window_q[7:0];
   assign backward_difference = window_q[7:0] - reference_q[7:0];
   assign wraps = forward_difference[7] & (|forward_difference[6:0]);
-  assign difference = wraps ? backward_difference : forward_difference;
-  assign weight = (reference_q[15:8] < window_q[15:8]) ? reference_q[15:8] : window_q[15:8];
+  assign circular_difference = wraps ? backward_difference : forward_difference;
+
+  // weak pixels
+  // a pixel with almost no gradient has no orientation to compare, so a weak
+  // pixel against a strong one costs a fixed quarter turn at the larger
+  // magnitude, and two weak pixels cost nothing.
+  assign reference_weak = reference_q[15:8] < WEAK_MAGNITUDE;
+  assign window_weak = window_q[15:8] < WEAK_MAGNITUDE;
+  assign reference_smaller = reference_q[15:8] < window_q[15:8];
+
+  always_comb begin
+    if (reference_weak != window_weak) begin
+      difference = WEAK_DIFFERENCE;
+      weight = reference_smaller ? window_q[15:8] : reference_q[15:8];
+    end else if (reference_weak) begin
+      difference = '0;
+      weight = reference_smaller ? reference_q[15:8] : window_q[15:8];
+    end else begin
+      difference = circular_difference;
+      weight = reference_smaller ? reference_q[15:8] : window_q[15:8];
+    end
+  end
 
   always_ff @(posedge clk) begin
     difference_q <= difference;

@@ -28,6 +28,8 @@ package galley_me_pkg;
 
   // gradient codes and window words
   localparam int PIXEL_BITS = 16;
+  localparam logic [7:0] WEAK_MAGNITUDE = 8'd48;
+  localparam logic [7:0] WEAK_DIFFERENCE = 8'd64;
   localparam int GROUP_PIXELS = 8;
   localparam int GROUP_BITS = GROUP_PIXELS * PIXEL_BITS;
   localparam int WORD_PIXELS = 2 * GROUP_PIXELS;
