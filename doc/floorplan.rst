@@ -3,7 +3,7 @@ Galley-ME floorplan
 
 Galley-ME is laid out flat on ASAP7. The sixteen window RAMs form a ring
 around the datapath with every pin edge facing inwards: a full-height column
-on the west and east edges and a row of rotated macros along the north and
+on the west and east edges and a row of two facing pairs along the north and
 south edges. The six vector RAMs sit in the two pockets between the east end
 of each row and the east column. The standard cells fill the centre and the
 channels in front of the macro pins. Signals route on M2 to M7, and M8 and M9
@@ -22,8 +22,8 @@ and its width a whole number of sites. The die adds a margin of 2.16 um (8
 rows) on every side, which holds the port shapes clear of the supply straps
 that end at the core edge.
 
-Until the outline is fixed at RTL freeze, the standard-cell area is the
-estimate for 50,000 cells at 0.12 um2 each. The parameters are in
+The outline is fixed at RTL freeze from the standard-cell area that synthesis
+of the frozen RTL measures (93,466 cells, 32 lanes). The parameters are in
 ``flow/outline.tcl``.
 
 =================================== =====================================
@@ -31,10 +31,10 @@ quantity                            value
 =================================== =====================================
 window RAMs, 16 ``fakeram7_64x256`` 33.25 x 46.8 um each, 24,898 um2
 vector RAMs, 6 ``fakeram7_256x32``  8.36 x 42.0 um each, 2,107 um2
-standard cells at synthesis         6,000 um2 (estimate)
-core                                318.546 x 199.260 um, 63,473 um2,
-                                    738 rows, aspect 1.599
-die                                 322.866 x 203.580 um
+standard cells at synthesis         12,412 um2 (measured)
+core                                348.300 x 217.620 um, 75,797 um2,
+                                    806 rows, aspect 1.600
+die                                 352.620 x 221.940 um, 78,261 um2
 =================================== =====================================
 
 The floorplan records the measured area at synthesis in the database, and the
@@ -52,10 +52,17 @@ forward and backward phases of the slot. The bank select, which changes every
 cycle, joins the column pair and the row pair in the corner.
 
 The read data (``rd_out``, the lowest quarter of the pin edge in the macro's
-own frame) is turned towards the inner corner of the L. In a column the upper
-macro of a pair has its read data at its south end and the lower macro at its
-north end, so both bands meet at the boundary between them. In a row both
-macros have their read data at the end nearest the column of their cluster.
+own frame) is turned towards the datapath. In a column the upper macro of a
+pair has its read data at its south end and the lower macro at its north end,
+so both bands meet at the boundary between them. In a row the A and B macros
+of a bank face each other across one channel, which holds their frame select,
+and both have their read data at the end nearest the core's centre.
+
+The rows stand upright, although rotated rows would be 33 um shallower. In
+every rotated orientation the detailed router finds no access point for
+``rd_out[0]``, the pin 48 nm from the corner of the macro's pin edge
+(``DRT-0073``), wherever the macro stands and whatever supply straps are
+near it (run R04).
 
 ========= ======= ======= ============= ================
 macro     edge    rank    orientation   pins face
@@ -68,19 +75,21 @@ A5        east    1       R0            west
 B5        east    2       MX            west
 A7        east    3       R0            west
 B7        east    4       MX            west
-A0        north   1       MXR90         south
-B0        north   2       MXR90         south
-A1        north   3       R90           south
-B1        north   4       R90           south
-A2        south   1       R270          north
-B2        south   2       R270          north
-A3        south   3       MYR90         north
-B3        south   4       MYR90         north
+A0        north   1       MY            east
+B0        north   2       R0            west
+A1        north   3       MY            east
+B1        north   4       R0            west
+A2        south   1       R180          east
+B2        south   2       MX            west
+A3        south   3       R180          east
+B3        south   4       MX            west
 ========= ======= ======= ============= ================
 
 Ranks count from the north in the columns and from the west in the rows.
 A column is centred on the core height. The rows stand on the north and south
-core edges and start 10 um east of the west column.
+core edges and start 10 um east of the west column. A pair is two macros with
+a 10 um channel between them, and the second pair follows the first at a gap
+of 0.048 um.
 
 The vector RAMs of the forward direction fill the north pocket and those of
 the backward direction the south pocket. ``prev0`` and ``prev1`` trade roles
@@ -97,10 +106,9 @@ prev1     10 um further    R0            MX             west
 above     next to prev1    MY            R180           east
 ========= ================ ============= ============== ================
 
-Macros that stack in a column or a row keep a gap of 0.048 um, one M4
-pitch. Each macro is then moved by less than one pitch so that its pins lie
-on routing tracks: M4 tracks for the pins of upright macros, M5 tracks for the
-pins of rotated ones.
+Macros that stack in a column or abut in a row keep a gap of 0.048 um, one M4
+pitch. Each macro is then moved down by less than one pitch so that its pins
+lie on M4 tracks.
 
 Channels and keep-outs
 ----------------------
@@ -111,7 +119,7 @@ five buffers for each input, and the channel holds them. Each channel carries
 a soft placement blockage, so that global placement keeps logic out and the
 buffers of later repair can still be placed there. The pocket channel between
 ``prev0`` and ``prev1`` is exactly 10 um. The channel between ``above`` and
-the east column is shared by two pin edges and is about 17.5 um on this
+the east column is shared by two pin edges and is about 82 um on this
 outline.
 
 Rows are cut 2 um around every macro, which is also the halo of the edges
@@ -124,9 +132,8 @@ Pins
 The west column blocks M1 to M4 along the west edge, so the west pins run on
 M6 over it. The east pins use M6 as well. The edge is vertical, so a
 horizontal layer leaves it in its preferred direction, and M6 crosses the
-east column without a change of layer. The north and south pins use M7. M5
-over the rotated rows carries the landing pads of the supply vias from M6 down
-to the macros' M4 pins. Pins of one interface keep their bit order and stand
+east column without a change of layer. The north and south pins use M7,
+because M5 over the rows carries the macros' own supply straps. Pins of one interface keep their bit order and stand
 at least two tracks apart.
 
 =============================================== ====== ===== =====================================
@@ -162,16 +169,15 @@ layer  use                        width (um) spacing    pitch (um) offset
 ====== ========================== ========== ========== ========== ==========
 M1, M2 rails along the rows       0.018                 0.54       0
 M5     straps                     0.12       0.072      5.4        0.3
-M5     straps over upright RAMs   0.12       0.072      2.7        1.35
+M5     straps over the RAMs       0.12       0.072      2.7        1.35
 M6     straps                     0.288      0.096      5.4        0.513
 M7     straps                     0.544      0.544      21.6       2.7
 M8     mesh                       1.6        2.0        7.2        1.8
 M9     mesh                       1.6        2.0        7.2        1.8
 ====== ========================== ========== ========== ========== ==========
 
-The upright RAMs (columns and pockets) have horizontal M4 supply pins, which
-their own M5 straps cross. The rotated RAMs have vertical M4 supply pins,
-which the M6 straps reach through stacked vias. M7 only carries the supply
+Every RAM stands upright with horizontal M4 supply pins, which its own M5
+straps cross. M7 only carries the supply
 from M6 to M8, so its straps are sparse. M8 and M9 carry no signals. The vias
 between M6 and M7 use a cut pitch of 0.08 um and those between M8 and M9 a
 cut pitch of 0.114 um, because the default arrays break the deck's cut
@@ -198,8 +204,7 @@ fails on any of the following:
   than 1 percentage point from 52%, or a core aspect more than 0.01 from 1.6;
 - a macro that is not fixed, lies outside the core, has another orientation
   than the tables above, has pins on another side, leaves its edge, its rank
-  or its pocket, or stands more than 0.1 um from its neighbour in a column or
-  a row;
+  or its pocket, or stands more than 0.1 um from its neighbour in a column;
 - a pin channel under 10 um, or one without its soft blockage;
 - an unplaced cell, or a cell inside the 2 um halo of a macro;
 - a port on another edge or layer than in the pin table, a west port beyond

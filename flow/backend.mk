@@ -1,8 +1,8 @@
 # back end, from the placed database to the final views. The root Makefile
 # gives BUILD, LOGS, STAGE_SCRIPTS and the inputs and run macros.
 
-# six cores, pinned, because the machine is shared
-BACKEND_CPUS ?= 0-5
+# eight cores, pinned, because the machine is shared
+BACKEND_CPUS ?= 0-7
 BACKEND := taskset -c $(BACKEND_CPUS) $(OPENROAD)
 
 .PHONY: stitch cts route final

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/../tech/kit.tcl
-set_thread_count 6
+set_thread_count 8
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports

@@ -65,8 +65,10 @@ source $kit(tracks_script)
 # macro ring
 # columns hold bank k+4 of cluster k and rows hold bank k, so frame A and B of
 # one bank sit side by side and the frame select next to them changes only
-# between search phases. Each macro turns its read-data band towards the inner
-# corner of its cluster's L.
+# between search phases. The column macros turn their read-data band towards
+# the inner corner of their cluster's L. The row macros stand upright in pairs,
+# A facing B across one channel, because the router finds no access to the
+# corner pin (rd_out[0]) of a fakeram7_64x256 in any rotated orientation.
 set window_width [um [[[lindex $window_rams 0] getMaster] getWidth]]
 set window_height [um [[[lindex $window_rams 0] getMaster] getHeight]]
 set vector_width [um [[[lindex $vector_rams 0] getMaster] getWidth]]
@@ -81,6 +83,7 @@ set top [expr {$margin + $core_height}]
 set gap 0.048
 set column_top [expr {$bottom + ($core_height + 4 * $window_height + 3 * $gap) / 2}]
 set row_start [expr {$left + $window_width + $outline(channel)}]
+set pair_width [expr {2 * $window_width + $outline(channel)}]
 set east_column [expr {$right - $window_width}]
 
 set placements {}
@@ -104,14 +107,14 @@ foreach inst $window_rams {
             set orient [expr {$second ? "MX" : "R0"}]
         }
     } else {
-        set slot [expr {2 * ($cluster % 2) + $second}]
-        set x [expr {$row_start + $slot * ($window_height + $gap)}]
+        set pair [expr {$cluster % 2}]
+        set x [expr {$row_start + $pair * ($pair_width + $gap) + $second * ($window_width + $outline(channel))}]
         if {$cluster < 2} {
-            set y [expr {$top - $window_width}]
-            set orient [expr {$cluster % 2 ? "R90" : "MXR90"}]
+            set y [expr {$top - $window_height}]
+            set orient [expr {$second ? "R0" : "MY"}]
         } else {
             set y $bottom
-            set orient [expr {$cluster % 2 ? "MYR90" : "R270"}]
+            set orient [expr {$second ? "MX" : "R180"}]
         }
     }
     lappend placements $inst $x $y $orient
@@ -120,7 +123,7 @@ foreach inst $window_rams {
 # vector RAMs, one direction in each pocket. prev0 and prev1 trade roles every
 # block row, so they face each other across one channel. The above RAM faces the
 # east column's channel.
-set pocket [expr {$row_start + 4 * ($window_height + $gap) + $outline(halo)}]
+set pocket [expr {$row_start + 2 * $pair_width + $gap + $outline(halo)}]
 foreach inst $vector_rams {
     set name [$inst getName]
     if {![regexp {^u_vector_store[./](?:[^./]+[./])*u_vec_(fwd|bwd)_(above|prev0|prev1)[./]u_ram$} $name -> direction role]} {
@@ -163,8 +166,8 @@ proc pin_side {inst} {
 }
 
 # pins on an east or west edge are reached along M4 and are put on its tracks,
-# pins on a north or south edge from M5 above and on its tracks. Rows move
-# east and the rest move down, or up where that would leave the core.
+# pins on a north or south edge from M5 above and on its tracks. Macros move
+# down, or up where that would leave the core.
 set tech [[ord::get_db] getTech]
 foreach {inst x y orient} $placements {
     $inst setOrient $orient
@@ -210,8 +213,8 @@ foreach inst [concat $window_rams $vector_rams] {
 
 # pins
 # west and east pins run on M6 over the macro columns, which block M1 to M4.
-# North and south pins use M7, because M5 over the rotated rows carries the
-# landing pads of the supply vias from M6 down to the macros' M4 pins.
+# North and south pins use M7, because M5 over the rows carries the macros'
+# own supply straps.
 proc bus {name msb} {
     set names {}
     for {set bit 0} {$bit <= $msb} {incr bit} {

@@ -1,6 +1,6 @@
-# standard-cell area of the first synthesis of the full RTL (32 lanes, 93,153
+# standard-cell area of the synthesis of the frozen RTL (32 lanes, 93,466
 # cells), which sizes the core until the outline is fixed at RTL freeze
-set outline(cell_area) 12371.0
+set outline(cell_area) 12412.0
 set outline(utilization) 0.52
 set outline(aspect) 1.6
 set outline(core_margin) 2.16

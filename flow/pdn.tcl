@@ -30,17 +30,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# the RAMs in the columns and pockets have horizontal M4 supply pins, crossed by
-# their own M5 straps.
-define_pdn_grid -name ram_upright -macro -default -orient {R0 R180 MX MY} -halo {2 2 2 2}
-add_pdn_stripe -grid ram_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
-add_pdn_connect -grid ram_upright -layers {M4 M5}
-add_pdn_connect -grid ram_upright -layers {M5 M6}
-
-# the RAMs in the rotated rows have vertical M4 supply pins, reached from the M6
-# straps above through stacked vias.
-define_pdn_grid -name ram_turned -macro -default -orient {R90 R270 MXR90 MYR90} -halo {2 2 2 2}
-add_pdn_connect -grid ram_turned -layers {M4 M6}
+# every RAM stands upright with horizontal M4 supply pins, crossed by its own
+# M5 straps.
+define_pdn_grid -name ram -macro -default -orient {R0 R180 MX MY} -halo {2 2 2 2}
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M6}
 
 pdngen
 

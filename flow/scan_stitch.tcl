@@ -1,5 +1,5 @@
 source [file dirname [info script]]/../tech/kit.tcl
-set_thread_count 6
+set_thread_count 8
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -85,6 +85,17 @@ dict for {prefix found} $stages {
 }
 set seconds [lmap inst [dict values $second_of] {$inst getName}]
 
+# clock group of a flop: the clock gate that drives it, else its clock net
+proc clock_group {inst} {
+    set net [net_of $inst CLK]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return [$net getName]
+}
+
 proc units {insts} {
     upvar second_of second_of seconds seconds
     set found {}
@@ -97,7 +108,7 @@ proc units {insts} {
         if {[dict exists $second_of $name]} {
             lappend members [dict get $second_of $name]
         }
-        lappend found [list {*}[centre $inst] $members]
+        lappend found [list {*}[centre $inst] $members [clock_group $inst]]
     }
     return $found
 }
@@ -142,10 +153,67 @@ proc stripe_order {units} {
     return $order
 }
 
-set chains {}
-foreach stripe [split_by_x [units [dict get $flops core_clk]] 15] {
-    lappend chains [list core_clk [stripe_order $stripe]]
+# snake over stripes of the given width, north in one and south in the next
+proc snake {units width} {
+    set stripes [dict create]
+    foreach unit $units {
+        dict lappend stripes [expr {[lindex $unit 0] / $width}] $unit
+    }
+    set order {}
+    set north 1
+    foreach stripe [lsort -integer [dict keys $stripes]] {
+        set direction [expr {$north ? "-increasing" : "-decreasing"}]
+        lappend order {*}[lsort -integer $direction -index 1 [dict get $stripes $stripe]]
+        set north [expr {!$north}]
+    }
+    return $order
 }
+
+# chain order
+# neighbours in a chain share a clock gate wherever possible. The branches of
+# different gates arrive up to 90 ps apart at the fast corner, and every
+# step from one branch to another costs hold delay cells. The flops of each
+# gate are taken in a snake over 10 um stripes, the gates follow one another
+# in a snake over 60 um stripes by their centroids, and the whole sequence is
+# cut into 15 chains of equal length.
+set groups [dict create]
+foreach unit [units [dict get $flops core_clk]] {
+    dict lappend groups [lindex $unit 3] $unit
+}
+set centroids {}
+dict for {group members} $groups {
+    set x 0
+    set y 0
+    foreach unit $members {
+        incr x [lindex $unit 0]
+        incr y [lindex $unit 1]
+    }
+    set count [llength $members]
+    lappend centroids [list [expr {$x / $count}] [expr {$y / $count}] $group]
+}
+set sequence {}
+foreach centroid [snake $centroids [expr {60 * [$block getDbUnitsPerMicron]}]] {
+    lappend sequence {*}[snake [dict get $groups [lindex $centroid 2]] [expr {10 * [$block getDbUnitsPerMicron]}]]
+}
+set total 0
+foreach unit $sequence {
+    incr total [llength [lindex $unit 2]]
+}
+set chains {}
+set order {}
+set index 1
+set taken 0
+foreach unit $sequence {
+    lappend order {*}[lindex $unit 2]
+    incr taken [llength [lindex $unit 2]]
+    if {$index < 15 && $taken >= round(double($total) * $index / 15)} {
+        lappend chains [list core_clk $order]
+        set order {}
+        incr index
+    }
+}
+lappend chains [list core_clk $order]
+puts "stitch: [dict size $groups] clock groups on core_clk"
 # the cfg_clk flops get their own chain, which needs no lockup latch
 lappend chains [list cfg_clk [stripe_order [units [dict get $flops cfg_clk]]]]
 

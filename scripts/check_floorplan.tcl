@@ -16,11 +16,12 @@ proc pass {item message} {
     puts "ok   $item: $message"
 }
 proc finish {} {
+    set figures [expr {[info exists ::summary] ? ", $::summary" : ""}]
     if {$::failures} {
-        puts "floorplan check: FAIL ($::failures findings)"
+        puts "floorplan check: FAIL ($::failures findings$figures)"
         exit 1
     }
-    puts "floorplan check: PASS"
+    puts "floorplan check: PASS ([string range $figures 2 end])"
     exit 0
 }
 proc um {value} {
@@ -47,6 +48,9 @@ set micron [$block getDbUnitsPerMicron]
 # targets
 set target_utilization 52.0
 set utilization_tolerance 1.0
+if {[info exists ::env(UTILIZATION_TOLERANCE)]} {
+    set utilization_tolerance $::env(UTILIZATION_TOLERANCE)
+}
 set target_aspect 1.6
 set aspect_tolerance 0.01
 set max_halo 2.0
@@ -124,13 +128,104 @@ if {$property eq "NULL"} {
     }
 }
 
+# core and die against the sizing in flow/outline.tcl
+set before $failures
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $kit(site)]
+    if {$site ne "NULL"} break
+}
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+set sized_area [expr {($outline(cell_area) + $macro_area) / $outline(utilization)}]
+set sized_height [expr {$row_height * round(sqrt($sized_area / $outline(aspect)) / $row_height)}]
+set sized_width [expr {$site_width * round($sized_area / $sized_height / $site_width)}]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set rows [expr {round($core_height / $row_height)}]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+    [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+if {abs($core_width - $sized_width) > 1e-6 || abs($core_height - $sized_height) > 1e-6} {
+    fail outline [format "core %.3f x %.3f um, flow/outline.tcl sizes it %.3f x %.3f um" \
+        $core_width $core_height $sized_width $sized_height]
+}
+foreach margin $margins {
+    if {abs($margin - $outline(core_margin)) > 1e-6} {
+        fail outline "die margins [join $margins {, }] um, flow/outline.tcl states $outline(core_margin) um"
+        break
+    }
+}
+if {abs($core_height / $row_height - $rows) > 1e-6 || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    fail outline "the core is not a whole number of rows and sites"
+}
+
+# core and die against the floorplan document's outline table
+set document $project/doc/floorplan.rst
+if {[info exists ::env(FLOORPLAN_DOC)]} {
+    set document [file normalize $::env(FLOORPLAN_DOC)]
+}
+proc number {text} {
+    return [string map {, {}} $text]
+}
+if {[catch {open $document} channel]} {
+    fail outline "cannot read $document"
+} else {
+    set text [read $channel]
+    close $channel
+    set stated {}
+    if {[regexp {\nstandard cells at synthesis +([0-9,.]+) um2} $text -> value]} {
+        dict set stated cell_area [number $value]
+    }
+    if {[regexp {\ncore +([0-9.]+) x ([0-9.]+) um, ([0-9,]+) um2,\s+([0-9]+) rows, aspect ([0-9.]+)} $text -> width height area count ratio]} {
+        dict set stated core [list $width $height [number $area] $count $ratio]
+    }
+    if {[regexp {\ndie +([0-9.]+) x ([0-9.]+) um} $text -> width height]} {
+        dict set stated die [list $width $height]
+    }
+    foreach key {cell_area core die} {
+        if {![dict exists $stated $key]} {
+            fail outline "the outline table of [file tail $document] has no $key row"
+        }
+    }
+    if {[dict exists $stated cell_area] && abs([dict get $stated cell_area] - $outline(cell_area)) > 0.5} {
+        fail outline [format "the document sizes the core for %s um2 of cells, flow/outline.tcl for %.0f um2" \
+            [dict get $stated cell_area] $outline(cell_area)]
+    }
+    if {[dict exists $stated core]} {
+        lassign [dict get $stated core] width height area count ratio
+        set measured [list $core_width $core_height $core_area $rows [expr {$core_width / $core_height}]]
+        set tolerances {0.0005 0.0005 0.5 0 0.0005}
+        foreach value [list $width $height $area $count $ratio] actual $measured tolerance $tolerances {
+            if {abs($value - $actual) > $tolerance} {
+                fail outline [format "core %.3f x %.3f um, %.0f um2, %d rows, aspect %.3f; the document states %s x %s um, %s um2, %s rows, aspect %s" \
+                    {*}$measured $width $height $area $count $ratio]
+                break
+            }
+        }
+    }
+    if {[dict exists $stated die]} {
+        lassign [dict get $stated die] width height
+        if {abs($width - $die_width) > 0.0005 || abs($height - $die_height) > 0.0005} {
+            fail outline [format "die %.3f x %.3f um, the document states %s x %s um" $die_width $die_height $width $height]
+        }
+    }
+}
+if {$failures == $before} {
+    pass outline [format "core %.3f x %.3f um (%.0f um2, %d rows), die %.3f x %.3f um, as sized and documented" \
+        $core_width $core_height $core_area $rows $die_width $die_height]
+}
+set summary [format "core %.3f x %.3f um, aspect %.4f, die %.3f x %.3f um, start %s" \
+    $core_width $core_height $aspect $die_width $die_height \
+    [expr {[info exists start] ? [format %.2f%% $start] : "unknown"}]]
+
 # stated place of each macro: edge, rank from the north or the west,
 # orientation and the side that its pins face.
 set plan {
     A4 {west 0 MY east}          B4 {west 1 R180 east}        A6 {west 2 MY east}          B6 {west 3 R180 east}
     A5 {east 0 R0 west}          B5 {east 1 MX west}          A7 {east 2 R0 west}          B7 {east 3 MX west}
-    A0 {north 0 MXR90 south}     B0 {north 1 MXR90 south}     A1 {north 2 R90 south}       B1 {north 3 R90 south}
-    A2 {south 0 R270 north}      B2 {south 1 R270 north}      A3 {south 2 MYR90 north}     B3 {south 3 MYR90 north}
+    A0 {north 0 MY east}         B0 {north 1 R0 west}         A1 {north 2 MY east}         B1 {north 3 R0 west}
+    A2 {south 0 R180 east}       B2 {south 1 MX west}         A3 {south 2 R180 east}       B3 {south 3 MX west}
     fwd_prev0 {north_pocket 0 MY east}    fwd_prev1 {north_pocket 1 R0 west}    fwd_above {north_pocket 2 MY east}
     bwd_prev0 {south_pocket 0 R180 east}  bwd_prev1 {south_pocket 1 MX west}    bwd_above {south_pocket 2 R180 east}
 }
@@ -193,7 +288,7 @@ dict for {key place} $plan {
     }
 }
 
-# order and abutment along each edge
+# order along each edge, and abutment in the columns
 foreach {edge axis} {west y east y north x south x north_pocket x south_pocket x} {
     set members [lsort -integer -index 1 [lmap {key place} $plan {
         if {[lindex $place 0] ne $edge || ![dict exists $boxes $key]} continue
@@ -208,7 +303,7 @@ foreach {edge axis} {west y east y north x south x north_pocket x south_pocket x
             set gap [um [expr {$axis eq "y" ? $py1 - $y2 : $x1 - $px2}]]
             if {$gap < 0} {
                 fail macros "$key is out of order or overlaps $previous on the $edge edge"
-            } elseif {$edge in {west east north south} && $gap > $abutment} {
+            } elseif {$edge in {west east} && $gap > $abutment} {
                 fail macros [format "%s stands %.3f um from %s and does not abut it" $key $gap $previous]
             }
         }

@@ -1,4 +1,4 @@
-include = "signoff/galley_me.limits.toml"
+include = ["signoff/galley_me.limits.toml", "signoff/galley_me_power.toml"]
 design = "design.json"
 patience = 4
 
