@@ -72,7 +72,8 @@
       "+test=cfg_reset +case=cfg_reset",
       "+test=enable +case=enable",
       "+test=registers +case=registers",
-      "+test=idle +case=idle"
+      "+test=idle +case=idle",
+      "+test=weak +case=weak"
     ]
   },
   "spec": "doc/specification.rst",

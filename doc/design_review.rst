@@ -156,3 +156,23 @@ against the cases tried.
      - minor
      - Both are derived in the microarchitecture document, with every register stage
      - ``conflict``
+   * - R24
+     - A core reset or a new enable while the DMA holds an unmarked beat at an input would hang that input if the beat were held like a mark instead of dropped
+     - serious
+     - None needed. An aligning input takes and drops unmarked beats and holds only a marked one
+     - ``core_reset`` (an unmarked beat held on every input through a mid-frame reset) and ``enable`` (set while unmarked beats wait), next frame in full; both pass
+   * - R25
+     - An interpolator that restarts its count only on the frame mark misplaces every later result if the first result after a reset or a new enable has no mark, or if a result of the abandoned frame follows the mark
+     - serious
+     - None needed. A core reset withdraws every waiting result, and the first result of each frame carries the mark
+     - every run, with a result sink that follows the marks alone; ``core_reset`` and ``enable`` pass
+   * - R26
+     - A flat candidate costs nothing against a strong reference block, because the weight is the smaller magnitude, so it beats a true match that has a little noise
+     - serious
+     - Weak-pixel rule in the cost (specification, section Cost), in the model and the RTL
+     - ``weak`` (ramp picture, flat candidate ahead of the true vector in the temporal class) passes; model test of the same case
+   * - R27
+     - A core reset in the last block row, with the temporal-vector input at the next frame's mark or still inside the frame, could start the next frame with luma and vectors of different frames
+     - serious
+     - None needed. Each input takes exactly the beats of its frame, and after the reset the luma inputs drop beats up to the next mark
+     - ``core_reset`` (a reset in the last block row in each state, next frame in full); passes

@@ -80,25 +80,27 @@ case           blocks   frames what it exercises
                                block of every row, temporal vectors beyond the
                                range, odd width, motion (+32, +16)
 ``conflict``   24 x 8   1      the candidate sequence that alternates banks most,
-                               flat frame B
+                               flat frames A and B
 ``mismatch``   32 x 4   1      unrelated textures (``seed_b_offset`` 0x3C1),
                                costs above 65,535, temporal penalty zero so
                                that every candidate index wins somewhere
-``core_reset`` 16 x 2   3      core reset in mid-traffic
+``core_reset`` 16 x 6   8      core resets in mid-frame and in the last row
 ``cfg_reset``  18 x 2   3      register port reset in mid-traffic
-``enable``     16 x 2   3      enable cleared and set in mid-frame
+``enable``     16 x 6   4      enable cleared and set in mid-frame
 ``registers``  2 x 1    1      PENALTY 0x0C2A0511 and a non-default update table
 ``idle``       8 x 1    1      one frame, then the clock runs with estimation off
+``weak``       12 x 8   1      ramp picture, flat candidates of the temporal
+                               class against the true match, motion (+5, 0)
 ============== ======== ====== =================================================
 
 Each frame of a multi-frame case has its own seeds and its own temporal
 vectors, so a frame that is scored from the wrong inputs cannot pass.
 
-In ``workload`` 1,907 of the 1,920 searches are won by candidate 1, so the
+In ``workload`` 1,916 of the 1,920 searches are won by candidate 1, so the
 true motion found once is carried along each row by the recursion. In
-``mismatch`` 92% of the winning costs saturate, and the winners spread over
-all eleven indices (candidates 7 and 8, the temporal vectors of the row
-below, win 40 of the 256 searches).
+``mismatch`` every winning cost saturates, and the winners spread over all
+eleven indices (candidates 7 and 8, the temporal vectors of the row below,
+win 53 of the 256 searches).
 
 Edges
    The update table holds entries far outside the range, (+100, +40),
@@ -107,9 +109,8 @@ Edges
    each row lie beyond the four corners in turn, so that block 0 sees all four
    corners among candidates 5 to 8. Of the 12 searches at the first and last
    blocks, 10 have all of -32, +32, -16 and +16 among their candidates, and
-   every one of the 12 is won at a limit. 70 of the 102 temporal vectors are
-   clamped. Note that a candidate that reads only the replicated picture corner is
-   flat and costs only its penalty, which is why the edge blocks win there.
+   10 of the 12 are won at a limit. 70 of the 102 temporal vectors are
+   clamped.
 
 Bank conflicts
 --------------
@@ -117,7 +118,8 @@ Bank conflicts
 A candidate half reads window rows ``16+dy+4h`` to ``19+dy+4h``, so two
 consecutive candidates of a direction load the same four banks back to back
 when ``floor(dy/4)`` differs in parity between them. ``conflict`` forces this
-as far as the candidate table allows. Frame B is flat (gain 0, offset 128), so
+as far as the candidate table allows. Both frames are flat (picture kind 2,
+level 128), so every lane compares two weak pixels and costs nothing, and
 every cost is 16 times its penalty. The temporal penalty is the lowest
 (PENALTY 0x40002030), so candidate 5 wins every block and each winner is the
 clamped temporal vector of its block. The temporal vectors have ``dy`` of -4 or

@@ -53,8 +53,8 @@ plusarg          meaning
 A run passes when its last line is ``BENCH PASS``. It ends with ``BENCH
 FAIL`` and the number of errors otherwise. Errors are printed on ``ERROR:``
 lines, the result mismatches up to the tenth. A case file that is missing or
-holds the wrong number of words fails the run at once. The eleven runs take under 2 s
-together at RTL.
+holds the wrong number of words fails the run at once. The twelve runs take
+under 2 s of simulation together at RTL.
 
 Stimulus
 --------
@@ -71,14 +71,24 @@ sampled from the block before its reset has acted.
 
 Luma inputs
    Each luma input sends every frame of the case as Galley-ME verification
-   (section Synthetic pictures) defines it: strips in frame order, 42 beats a
-   strip, ``W+8`` strips a block row, edges replicated, the frame mark in bit
-   80 of the frame's first beat. Bits 127 to 81 carry random data, and so does
-   the whole data bus while ``valid`` is low, because the block must ignore
-   both.
+   (section Synthetic pictures) defines it, from the texture or the ramp as
+   the case selects: strips in frame order, 42 beats a strip, ``W+8`` strips
+   a block row, edges replicated, the frame mark in bit 80 of the frame's
+   first beat. Bits 127 to 81 carry random data, and so does the whole data
+   bus while ``valid`` is low, because the block must ignore both.
 
 Temporal vectors
-   The temporal-vector input sends the beats of ``NAME.tvec.hex`` in order.
+   The temporal-vector input sends the beats of ``NAME.tvec.hex`` in order. A
+   run can hold it back before a given beat.
+
+Result sink
+   The sink behaves as the interpolator would. It restarts its block count
+   only on a result that carries the frame mark, and takes the frame, block
+   row and column of every result from that count. A mark moves the sink on
+   to the next frame, or to the first frame that the DMA streams can begin
+   after a disturbance when that lies further ahead, so that frames abandoned
+   before their first result are passed over. A reset of the core or a new
+   enable never restarts the count.
 
 Gaps and back-pressure
    In each cycle in which an input has no beat waiting, a new beat is
@@ -87,7 +97,8 @@ Gaps and back-pressure
    sink lowers ``mv_ready`` with the chance of word 17. The four sequences are
    seeded from word 18 and do not use ``$urandom``, so a run repeats exactly
    whatever the simulator's seed. The three inputs are independent, so each
-   presents its marked beat without waiting for another.
+   presents its marked beat without waiting for another. A waiting beat stays
+   at its port through a core reset and while the enable is clear.
 
 Register master
    An access raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
@@ -102,10 +113,15 @@ Checks in every run
 Values are sampled at the rising edge of their own clock, before the block's
 registers change.
 
-- Every result beat equals the next expected beat. The first ten mismatches
-  are printed with frame, block row, column, expected and seen values.
-- No result beat arrives beyond the expected ones, and none is missing 200
-  cycles after the last.
+- Every result beat equals the expected beat at the position that the frame
+  marks give it. The first ten mismatches are printed with frame, block row,
+  column, expected and seen values, and a mismatch that is the next result of
+  an abandoned frame is named as such.
+- The first result of the run and the first result after every core reset
+  and every new enable carry the frame mark. A frame may end before its last
+  result, with the next mark, only after a reset or a clear of the enable.
+- No result beat arrives beyond the blocks of its frame or beyond the expected
+  ones, and none is missing 200 cycles after the last.
 - ``mv_valid`` does not fall and ``mv_data`` does not change while a beat
   waits with ``mv_ready`` low, except during a core reset, which withdraws a
   waiting beat.
@@ -155,28 +171,42 @@ run            stimulus and checks beyond those of every run
                full rate. The mean interval between results within a row must
                not exceed 48 cycles, and the case must have no stalls.
 ``mismatch``   Unrelated frames, costs saturated at 65,535.
-``core_reset`` A core reset in mid-frame with every input presenting a beat
-               and a result held waiting by ``mv_ready``. A write to PENALTY is
-               raised during the reset, so the core sees it from the first cycle
-               after the reset. It must be acknowledged only after the reset
-               ends, and its value must read back. The other registers must
-               read their reset values. The run then configures and enables
-               the block, stops the temporal vectors half-way into the next
-               frame, clears the enable while that frame waits for them, and
-               resets the core again from idle, with the temporal-vector input
-               still inside the frame when the reset ends. The frame after
-               that must match in full.
+``core_reset`` Eight frames of 16 by 6 blocks and four core resets, each
+               followed by a frame that must match in full. The first reset
+               falls in mid-frame with a result held waiting by ``mv_ready``
+               and an unmarked beat waiting on every input (the temporal
+               vectors at beat 24 of 48). The DMA keeps those beats at the
+               ports through the reset and until the enable is set again. A
+               write to PENALTY is raised during the reset, so the core sees
+               it from the first cycle after the reset. It must be
+               acknowledged only after the reset ends, and its value must read
+               back. The other registers must read their reset values. The
+               second reset falls in the last block row, once the
+               temporal-vector input has taken every beat of the frame and
+               shows the marked beat of the next frame. The third stops the
+               temporal vectors half-way into a frame, clears the enable while
+               that frame waits for them, and resets the core from idle, with
+               the temporal-vector input still inside the frame when the reset
+               ends. The fourth holds back the last temporal-vector beat of a
+               frame and resets the core once the luma inputs have passed the
+               first strip of the last block row. After the second and the
+               fourth reset the next frame must be the one after the
+               disturbed frame.
 ``cfg_reset``  A register port reset with a write in flight, in mid-frame. The
                frame in progress must complete unchanged. A read is raised in
                the first ``cfg_clk`` cycle after the reset ends, and every
                register must keep its value. After the last frame a second
                reset is applied with a write raised during it and held, which
                must be carried out and acknowledged after the reset.
-``enable``     The enable is cleared in mid-frame while strips stream at full
-               rate, and set again. In the next frame it is cleared while a
-               result waits on the output, which must still be delivered. Each
-               time STATUS must show neither running nor aligning, and after
-               the enable is set again every later whole frame must match.
+``enable``     Four frames of 16 by 6 blocks. The enable is cleared in
+               mid-frame while strips stream at full rate and an unmarked
+               temporal-vector beat waits at its port, and set again while
+               every input still holds an unmarked beat. The frame after must
+               match in full. In the frame after that the enable is cleared
+               while a result waits on the output, which must still be
+               delivered, and set again. Each time STATUS must show neither
+               running nor aligning, and after the enable is set again every
+               later whole frame must match.
 ``registers``  Reset values, all ones and all zeros in every register, the
                FRAME_SIZE clamping (width 0, 1, 481 and 511 read as 2, 2, 480
                and 480, height 0, 271 and 300 as 1, 270 and 270), reserved bits
@@ -185,13 +215,21 @@ run            stimulus and checks beyond those of every run
                acknowledged and without effect). Then one frame is checked.
 ``idle``       One frame, then the enable is cleared and the clock runs for
                4,000 cycles with ``mv_valid`` and the ready outputs low.
+``weak``       One frame of the ramp picture, 12 by 8 blocks, motion (+5, 0),
+               with the temporal penalty at zero and the other three at 0x40.
+               In block rows 0 and 4 candidates 5 and 6 point 16 rows down
+               into the flat band and candidates 7 and 8 carry the true
+               vector. Without the weak-pixel rule a flat candidate would cost
+               nothing and win on its lower index. The expected beats come
+               from the model, in which the true vector wins every inner block
+               of those rows in both directions.
 ============== =================================================================
 
 After a reset of the core or a cleared enable, the bench finds the first
 frame that can begin from the positions of its three inputs, since an input
-inside a frame drops its beats up to the next mark, and skips the expected
-beats up to that frame. Inputs that would align on different frames are an
-error, because it means that a marked beat passed and was lost.
+inside a frame drops its beats up to the next mark. The result sink takes that
+frame for the next frame mark. Inputs that would align on different frames are
+an error, because it means that a marked beat passed and was lost.
 
 Figures
 -------

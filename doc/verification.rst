@@ -27,15 +27,38 @@ logical shift:
        h = h xor (h >> 15)
        return h and 0xFF
 
-Here ``x`` and ``y`` may be negative and are taken in two's complement. Frame
-``f`` of a case (counted from 0) uses ``seed_a = seed + f`` and
-``seed_b = seed_a + seed_b_offset``. For picture positions ``0 <= x < 8W`` and
-``0 <= y < 8H``:
+Here ``x`` and ``y`` may be negative and are taken in two's complement.
+
+A case that tests the weak-pixel rule of the cost uses a ramp picture instead.
+Bands of 16 rows alternate between a noisy triangle ramp along ``x``, whose
+gradient is horizontal and strong, and a flat level of 128, whose gradient is
+zero. Here ``mod`` gives a result from 0 to the divisor less one, also for
+negative ``x`` and ``y``:
 
 .. code-block:: text
 
-   A(x, y) = texture(seed_a, x, y)
-   B(x, y) = clamp(((gain * texture(seed_b, x - mx, y - my)) >> 4) + offset, 0, 255)
+   ramp(seed, x, y):
+       if (y + 4) mod 32 >= 16:
+           return 128
+       phase = x mod 64
+       return 32 + 6 * min(phase, 64 - phase) + (texture(seed, x, y) mod 3) - 1
+
+A block in a block row ``r`` with ``r mod 4 = 0`` lies wholly on the ramp,
+apron rows included, and the block 16 rows below it lies wholly in the flat
+band.
+
+The bank-conflict case uses a flat picture, 128 everywhere, in both frames,
+so that every cost is its penalty alone.
+
+Frame ``f`` of a case (counted from 0) uses ``seed_a = seed + f`` and
+``seed_b = seed_a + seed_b_offset``. With ``picture`` the texture, the ramp or
+the flat picture, as word 19 of the parameters selects, and for picture positions
+``0 <= x < 8W`` and ``0 <= y < 8H``:
+
+.. code-block:: text
+
+   A(x, y) = picture(seed_a, x, y)
+   B(x, y) = clamp(((gain * picture(seed_b, x - mx, y - my)) >> 4) + offset, 0, 255)
 
 with ``>>`` an arithmetic shift. The DMA sends the edge-replicated picture, so
 a strip pixel at column ``x`` and row ``y`` is the picture's pixel at
@@ -69,6 +92,7 @@ one hexadecimal word to a line and no comments.
    16    the same for the temporal vectors
    17    chance in 256 that ``mv_ready`` is low in a cycle
    18    seed of the stall pattern
+   19    picture: 0 for the texture, 1 for the ramp, 2 for the flat picture
    ===== ==================================================================
 
 ``NAME.tvec.hex``
@@ -99,10 +123,22 @@ run                purpose
                    stream at full rate
 ``mismatch``       unrelated frames, costs above 65,535
 ``core_reset``     core reset alone in mid-traffic, access in the first cycle
-                   after it ends
+                   after it ends. Unmarked beats are held at every input
+                   through the reset, and two more resets fall in the last
+                   block row, one before and one after the temporal vectors of
+                   the frame are complete. The frame after each reset is
+                   checked in full.
 ``cfg_reset``      register port reset alone in mid-traffic, access in the
                    first cycle after it ends
-``enable``         enable cleared and set again in mid-frame
+``enable``         enable cleared in mid-frame and set again while unmarked
+                   beats wait at the inputs. The frame after each new enable
+                   is checked in full.
 ``registers``      reset values, read back, clamping, unmapped addresses
 ``idle``           clock running with estimation off, for the idle power
+``weak``           reference blocks on a strong ramp, with a flat candidate
+                   ahead of the true vector in the temporal class
 ================== ============================================================
+
+Every run follows the results by their frame marks, as the interpolator does,
+so a result that arrives out of place after a reset or a new enable fails the
+run.

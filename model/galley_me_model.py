@@ -101,10 +101,30 @@ def texture(seed, x, y):
     return (h & np.uint64(0xFF)).astype(np.int64)
 
 
-def synthetic_pair(width, height, seed_a, seed_b, gain, offset, mx, my):
+def ramp(seed, x, y):
+    # bands of 16 rows alternate between a noisy triangle ramp along x and a
+    # flat level. The modulo is a floor modulo, so that the moved picture B
+    # carries the pattern on at negative positions.
+    x = np.asarray(x, dtype=np.int64)
+    y = np.asarray(y, dtype=np.int64)
+    phase = x % 64
+    level = 32 + 6 * np.minimum(phase, 64 - phase) + texture(seed, x, y) % 3 - 1
+    return np.where((y + 4) % 32 >= 16, 128, level)
+
+
+def flat(seed, x, y):
+    return np.full(np.broadcast(np.asarray(x), np.asarray(y)).shape, 128, dtype=np.int64)
+
+
+TEXTURE, RAMP, FLAT = range(3)
+PICTURE_SOURCES = (texture, ramp, flat)
+
+
+def synthetic_pair(width, height, seed_a, seed_b, gain, offset, mx, my, picture=TEXTURE):
+    source = PICTURE_SOURCES[picture]
     y, x = np.mgrid[0:8 * height, 0:8 * width]
-    luma_a = texture(seed_a, x, y)
-    moved = texture(seed_b, x - mx, y - my)
+    luma_a = source(seed_a, x, y)
+    moved = source(seed_b, x - mx, y - my)
     luma_b = np.clip(((gain * moved) >> 4) + offset, 0, 255)
     return luma_a, luma_b
 
@@ -345,7 +365,7 @@ def result_beats(luma_a, luma_b, tvec_beats, config):
 
 PARAM_NAMES = ("width", "height", "frames", "seed", "seed_b_offset", "gain", "offset",
                "mx", "my", "penalty", "update0", "update1", "update2", "update3",
-               "stall_a", "stall_b", "stall_tvec", "stall_mv", "stall_seed")
+               "stall_a", "stall_b", "stall_tvec", "stall_mv", "stall_seed", "picture")
 SIGNED_PARAMS = ("seed_b_offset", "gain", "offset", "mx", "my")
 
 
@@ -370,6 +390,7 @@ class Case:
     stall_tvec: int = 0
     stall_mv: int = 0
     stall_seed: int = 0
+    picture: int = TEXTURE
 
     @property
     def config(self):
@@ -390,7 +411,7 @@ class Case:
         seed_a = self.seed + frame
         seed_b = seed_a + self.seed_b_offset
         return synthetic_pair(self.width, self.height, seed_a, seed_b,
-                              self.gain, self.offset, self.mx, self.my)
+                              self.gain, self.offset, self.mx, self.my, self.picture)
 
     def tvec_per_frame(self):
         return self.height * ((self.width + 1) // 2)

@@ -76,6 +76,20 @@ def striped_field(case, rng):
     return lambda p, r: (pick(p), pick(p + 1))
 
 
+def ramp_field(case, rng):
+    # In the block rows that lie on the ramp, T(p, r) points 16 rows down into
+    # the flat band, and the row below carries the true motion, so candidates
+    # 5 and 6 are flat and 7 and 8 true, all of the temporal class.
+    def pick(r, true):
+        if r % 4 == 0:
+            return true[0], true[1] + 16
+        return true
+
+    forward_true = (case.mx, case.my)
+    backward_true = (-case.mx, -case.my)
+    return lambda p, r: (pick(r, forward_true), pick(r, backward_true))
+
+
 def tvec_words(case, field, rng):
     words = []
     pairs = (case.width + 1) // 2
@@ -117,7 +131,7 @@ CASES = {
     "edges": (model.Case(17, 3, seed=0x4000, mx=32, my=16, update0=EDGE_UPDATE[0],
                          update1=EDGE_UPDATE[1], update2=EDGE_UPDATE[2],
                          update3=EDGE_UPDATE[3]), edge_field),
-    "conflict": (model.Case(24, 8, seed=0x5000, gain=0, offset=128,
+    "conflict": (model.Case(24, 8, seed=0x5000, gain=0, offset=128, picture=model.FLAT,
                             penalty=penalty_word(0x30, 0x20, 0x00, 0x40),
                             update0=CONFLICT_UPDATE[0], update1=CONFLICT_UPDATE[1],
                             update2=CONFLICT_UPDATE[2], update3=CONFLICT_UPDATE[3]),
@@ -125,9 +139,9 @@ CASES = {
     "mismatch": (model.Case(32, 4, seed=0x6000, seed_b_offset=0x3C1, mx=1, my=1,
                             penalty=penalty_word(0x40, 0x40, 0x00, 0x40)),
                  natural_field),
-    "core_reset": (model.Case(16, 2, frames=3, seed=0x7000, mx=4, my=-1), natural_field),
+    "core_reset": (model.Case(16, 6, frames=8, seed=0x7000, mx=4, my=-1), natural_field),
     "cfg_reset": (model.Case(18, 2, frames=3, seed=0x8000, mx=-3, my=2), natural_field),
-    "enable": (model.Case(16, 2, frames=3, seed=0x9000, mx=6, my=0), natural_field),
+    "enable": (model.Case(16, 6, frames=4, seed=0x9000, mx=6, my=0), natural_field),
     "registers": (model.Case(2, 1, seed=0xA000, mx=1, my=-1,
                              penalty=penalty_word(0x11, 0x05, 0x2A, 0x0C),
                              update0=update_word((5, -2), (-7, 3)),
@@ -135,6 +149,8 @@ CASES = {
                              update2=update_word((9, 1), (-9, -1)),
                              update3=update_word((0, 7), (4, -4))), natural_field),
     "idle": (model.Case(8, 1, seed=0xB000, mx=-2, my=1), natural_field),
+    "weak": (model.Case(12, 8, seed=0xC000, mx=5, my=0, picture=model.RAMP,
+                        penalty=penalty_word(0x40, 0x40, 0x00, 0x40)), ramp_field),
 }
 
 

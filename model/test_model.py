@@ -1,4 +1,5 @@
 import pathlib
+import random
 import sys
 
 import numpy as np
@@ -128,6 +129,41 @@ def test_flat_area_loses_to_a_noisy_true_match():
     assert flat_cost == 64 * 64 * magnitude
 
 
+def test_ramp_case_true_vector_beats_flat_area():
+    # the plain cost, without the weak-pixel rule, for comparison
+    def plain_cost(reference, candidate):
+        difference = model.orientation_difference(reference & 0xFF, candidate & 0xFF)
+        return int((difference * np.minimum(reference >> 8, candidate >> 8)).sum())
+
+    case, field = make_cases.CASES["weak"]
+    tvec = make_cases.tvec_words(case, field, random.Random(case.seed))
+    luma_a, luma_b = case.pictures(0)
+    (results,) = model.run_case(case, tvec)
+    checked = 0
+    for result in results:
+        # inner blocks of the ramp rows, whose true match is exact
+        if result.row % 4 != 0 or not 1 <= result.column <= case.width - 2:
+            continue
+        window_a = model.window_codes(luma_a, result.row, case.width)
+        window_b = model.window_codes(luma_b, result.row, case.width)
+        for search, true, own, other in ((result.forward, (case.mx, case.my), window_a, window_b),
+                                         (result.backward, (-case.mx, -case.my), window_b, window_a)):
+            reference = model.window_block(own, result.column, (0, 0))
+            flat = model.window_block(other, result.column, search.candidates[5])
+            assert search.candidates[5] == (true[0], true[1] + 16)
+            assert search.candidates[7] == true
+            assert ((reference >> 8) >= model.WEAK_MAGNITUDE).sum() >= 48
+            assert (flat == 0).all()
+
+            assert search.vector == true
+            assert search.index == 7
+
+            # without the rule the flat candidate 5 would tie or win
+            assert plain_cost(reference, flat) <= plain_cost(reference, model.window_block(other, result.column, true))
+            checked += 1
+    assert checked == 2 * 2 * (case.width - 2)
+
+
 # candidates
 
 def filled_field(config, vector):
@@ -234,6 +270,15 @@ def test_picture_b_gain_offset_and_motion():
     luma_a, luma_b = case.pictures(2)
     assert int(luma_a[5, 7]) == retyped_texture(11, 7, 5)
     assert int(luma_b[5, 7]) == min(255, ((11 * retyped_texture(15, 4, 6)) >> 4) + 20)
+
+
+def test_ramp_picture():
+    case = model.Case(6, 2, seed=3, mx=5, picture=model.RAMP)
+    luma_a, luma_b = case.pictures(0)
+    assert int(luma_a[5, 7]) == 32 + 6 * 7 + retyped_texture(3, 7, 5) % 3 - 1
+    assert int(luma_a[3, 40]) == 32 + 6 * 24 + retyped_texture(3, 40, 3) % 3 - 1
+    assert int(luma_b[5, 2]) == 32 + 6 * 3 + retyped_texture(3, -3, 5) % 3 - 1
+    assert (luma_a[12:16] == 128).all() and (luma_b[12:16] == 128).all()
 
 
 # generated cases

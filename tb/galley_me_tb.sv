@@ -69,7 +69,9 @@ module galley_me_tb;
   logic [15:0]  scan_out;
 
   // case parameters
-  logic [31:0] params [0:18];
+  localparam int PARAM_WORDS = 20;
+
+  logic [31:0] params [0:PARAM_WORDS-1];
   logic [31:0] width = 32'd2;
   logic [31:0] height = 32'd1;
   logic [31:0] frames = 32'd0;
@@ -133,6 +135,7 @@ module galley_me_tb;
     .offset        (params[6]),
     .move_x        (params[7]),
     .move_y        (params[8]),
+    .picture       (params[19]),
     .stall_chance  (params[14]),
     .stall_seed    (params[18]),
     .valid         (luma_a_valid),
@@ -155,6 +158,7 @@ module galley_me_tb;
     .offset        (params[6]),
     .move_x        (params[7]),
     .move_y        (params[8]),
+    .picture       (params[19]),
     .stall_chance  (params[15]),
     .stall_seed    (params[18]),
     .valid         (luma_b_valid),
@@ -210,7 +214,7 @@ module galley_me_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + u_sink.mismatches + u_sink.extra_beats + u_cfg.errors;
+    return errors + u_sink.mismatches + u_sink.extra_beats + u_sink.mark_errors + u_cfg.errors;
   endfunction
 
   function automatic void report();
@@ -297,6 +301,8 @@ module galley_me_tb;
     core_in_reset = core_rst_n ? core_high_edges <= 3 : core_low_edges >= 4;
     if (!core_rst_n && core_low_edges >= 4)
       core_acted = 1'b1;
+    if (!core_rst_n && core_low_edges == 4)
+      u_sink.expect_mark("the core reset");
 
     if (core_acted) begin
       if ($isunknown({luma_a_ready, luma_b_ready, tvec_ready, mv_valid, mv_data, scan_out}))
@@ -414,6 +420,8 @@ module galley_me_tb;
   task automatic set_enable(input logic on);
     if (on)
       expect_idle = 1'b0;
+    else
+      u_sink.allow_abandon();
     reg_write(CONTROL, {31'd0, on});
     if (!on) begin
       repeat (4)
@@ -465,13 +473,14 @@ module galley_me_tb;
     return frame_a;
   endfunction
 
-  task automatic realign(output int first);
+  task automatic realign(output int first, input string what);
     first = pending_frame();
     if (first >= int'(frames))
-      fail($sformatf("case %s has no whole frame left after the disturbance", case_name));
+      fail($sformatf("case %s has no whole frame left after %s", case_name, what));
     else
-      $display("checking frames %0d to %0d after the disturbance", first, frames - 1);
-    u_sink.skip_to(first * blocks);
+      $display("frame %0d is the next to begin after %s", first, what);
+    u_sink.expect_frame(first);
+    u_sink.expect_mark(what);
     set_enable(1'b1);
   endtask
 
@@ -485,7 +494,7 @@ module galley_me_tb;
       return -1;
     count = 0;
     while ($fscanf(file, "%h", word) == 1) begin
-      if (count < 19)
+      if (count < PARAM_WORDS)
         params[count] = word;
       count++;
     end
@@ -497,12 +506,12 @@ module galley_me_tb;
     string prefix;
     int    count;
     prefix = {case_dir, "/", case_name};
-    for (int i = 0; i < 19; i++)
+    for (int i = 0; i < PARAM_WORDS; i++)
       params[i] = '0;
 
     count = load_params({prefix, ".params.hex"});
-    if (count != 19) begin
-      fail($sformatf("%s.params.hex: %0d words, expected 19", prefix, count));
+    if (count != PARAM_WORDS) begin
+      fail($sformatf("%s.params.hex: %0d words, expected %0d", prefix, count, PARAM_WORDS));
       return;
     end
     width = params[0];
@@ -621,15 +630,39 @@ module galley_me_tb;
     check_status(int'(frames), 1'b0, 1'b1, "status after the last frame");
   endtask
 
-  task automatic wait_busy();
+  // inputs with an unmarked beat waiting and ready low, as {tvec, luma B, luma A}
+  function automatic logic [2:0] unmarked_held();
+    return {tvec_valid && !tvec_ready && !tvec_data[63],
+            luma_b_valid && !luma_b_ready && !luma_b_data[80],
+            luma_a_valid && !luma_a_ready && !luma_a_data[80]};
+  endfunction
+
+  // every input of the mask holds an unmarked beat for four cycles
+  task automatic wait_held(input logic [2:0] inputs, input string what);
     int tries;
+    int steady;
     tries = 0;
-    while (tries < 4000 && !(luma_a_valid && luma_b_valid && tvec_valid && mv_valid)) begin
+    steady = 0;
+    while (tries < 4000 && steady < 4) begin
       @(posedge core_clk);
+      steady = (unmarked_held() & inputs) == inputs ? steady + 1 : 0;
       tries++;
     end
-    if (tries == 4000)
-      $display("note: no cycle with every stream valid, the reset goes ahead");
+    if (steady < 4)
+      fail($sformatf("no unmarked beat held on inputs %b before %s", inputs, what));
+    $display("before %s: luma A frame %0d beat %0d, luma B frame %0d beat %0d, tvec beat %0d of frame %0d, held %b",
+             what, u_luma_a.frame, u_luma_a.beat, u_luma_b.frame, u_luma_b.beat,
+             u_tvec.index % tvec_beats, u_tvec.index / tvec_beats, unmarked_held());
+  endtask
+
+  // each input of the mask still presents an unmarked beat
+  task automatic check_held(input logic [2:0] inputs, input string what);
+    logic [2:0] presented;
+    @(posedge core_clk);
+    presented = {tvec_valid && !tvec_data[63], luma_b_valid && !luma_b_data[80],
+                 luma_a_valid && !luma_a_data[80]};
+    if ((presented & inputs) != inputs)
+      fail($sformatf("unmarked beats presented %b at %s, expected %b", presented, what, inputs));
   endtask
 
   task automatic pulse_core_reset(input int cycles);
@@ -654,14 +687,18 @@ module galley_me_tb;
   task automatic run_core_reset();
     logic [31:0] marker;
     int          first;
+    int          frame;
+    int          row_beats;
     marker = 32'h5A3C1E0F;
+    row_beats = (int'(width) + 8) * 42;
     configure();
     set_enable(1'b1);
 
-    // first reset in mid-frame, with a result waiting on mv
-    wait_results(blocks / 2);
+    // First reset in mid-frame, with a result waiting on mv and an unmarked
+    // beat waiting on every input. The DMA keeps those beats through the reset.
+    wait_results(int'(width) / 4);
     sink_hold = 1'b1;
-    wait_busy();
+    wait_held(3'b111, "the core reset in mid-frame");
     #(core_half_ns * 0.6);
     core_rst_n = 1'b0;
     wait_core(16);
@@ -692,15 +729,34 @@ module galley_me_tb;
                      u_cfg.ack_time, core_reset_end));
     reg_expect(PENALTY, marker, "write made during the core reset");
     check_reset_values("register after the core reset in traffic");
-
-    // Second reset from idle. The temporal vectors stop inside the next frame,
-    // so its units are gated with work half done, and the temporal-vector
-    // input is still inside that frame when the reset ends.
+    check_held(3'b111, "the enable after the core reset in mid-frame");
     configure();
-    first = pending_frame();
-    u_sink.skip_to(first * blocks);
-    tvec_stop = first * tvec_beats + (tvec_beats + 1) / 2;
-    set_enable(1'b1);
+    realign(first, "the core reset in mid-frame");
+    wait_results((first + 1) * blocks);
+
+    // Reset in the last block row, with the tvec input through the whole
+    // frame and its next marked beat waiting at the port.
+    frame = first + 1;
+    while (u_sink.frame <= frame &&
+           !(u_sink.frame == frame && u_sink.count > blocks - int'(width) &&
+             tvec_valid && !tvec_ready && tvec_data[63] && u_tvec.index == (frame + 1) * tvec_beats))
+      @(posedge core_clk);
+    if (u_sink.frame != frame)
+      fail($sformatf("frame %0d ended before the tvec input showed the next mark", frame));
+    $display("reset in the last row of frame %0d after %0d results, tvec mark of frame %0d waiting",
+             frame, u_sink.count, frame + 1);
+    pulse_core_reset(20);
+    configure();
+    realign(first, "the core reset with the next tvec mark waiting");
+    if (first != frame + 1)
+      fail($sformatf("frame %0d began after the reset in the last row of frame %0d", first, frame));
+
+    // Reset from idle. The temporal vectors stop half-way into the frame
+    // after the next, so its units are gated with work half done, and the
+    // tvec input is still inside that frame when the reset ends.
+    frame = first + 1;
+    tvec_stop = frame * tvec_beats + (tvec_beats + 1) / 2;
+    wait_results(frame * blocks);
     while (u_tvec.index < tvec_stop)
       @(posedge core_clk);
     wait_core(300);
@@ -709,9 +765,30 @@ module galley_me_tb;
     pulse_core_reset(20);
     tvec_stop = 32'h7FFFFFFF;
     check_reset_values("register after the core reset from idle");
-
     configure();
-    realign(first);
+    realign(first, "the core reset from idle");
+
+    // Reset with the luma inputs in the last block row and the tvec input
+    // held one beat short of the end of the frame after the next.
+    frame = first + 1;
+    tvec_stop = (frame + 1) * tvec_beats - 1;
+    wait_results(frame * blocks);
+    while (!(u_luma_a.frame == frame && u_luma_a.beat >= (int'(height) - 1) * row_beats + 42 &&
+             u_luma_b.frame == frame && u_luma_b.beat >= (int'(height) - 1) * row_beats + 42 &&
+             u_tvec.index == tvec_stop) && u_sink.frame <= frame)
+      @(posedge core_clk);
+    wait_core(200);
+    if (u_sink.frame != frame || u_tvec.index != tvec_stop)
+      fail($sformatf("frame %0d did not wait for its last tvec beat in the last row", frame));
+    $display("reset with luma A at beat %0d and luma B at beat %0d of frame %0d, tvec at beat %0d of %0d",
+             u_luma_a.beat, u_luma_b.beat, frame, u_tvec.index % tvec_beats, tvec_beats);
+    pulse_core_reset(20);
+    tvec_stop = 32'h7FFFFFFF;
+    configure();
+    realign(first, "the core reset with the tvec input inside the frame");
+    if (first != frame + 1)
+      fail($sformatf("frame %0d began after the reset in the last row of frame %0d", first, frame));
+
     wait_results(expected_total);
     check_status(int'(frames) - first, 1'b0, 1'b1, "status after the last frame");
   endtask
@@ -778,15 +855,20 @@ module galley_me_tb;
     configure();
     set_enable(1'b1);
 
-    // clear the enable in mid-frame with strips streaming at full rate
-    wait_results(blocks / 2);
+    // Clear the enable in mid-frame with strips streaming at full rate and an
+    // unmarked tvec beat waiting, and set it again while the DMA keeps every
+    // input's unmarked beat at its port.
+    wait_results(int'(width) / 2);
+    wait_held(3'b100, "the enable clear");
     set_enable(1'b0);
     wait_core(400);
     check_status(0, 1'b0, 1'b0, "status with the frame abandoned");
-    realign(first);
+    check_held(3'b111, "the new enable");
+    realign(first, "the enable was set again");
+    wait_results((first + 1) * blocks);
 
     // clear it again with a result waiting on the output, which must still be delivered
-    wait_results(first * blocks + blocks / 2);
+    wait_results((first + 1) * blocks + blocks / 2);
     sink_hold = 1'b1;
     wait_core(2);
     while (!mv_valid)
@@ -795,10 +877,10 @@ module galley_me_tb;
     wait_core(100);
     sink_hold = 1'b0;
     wait_core(400);
-    check_status(0, 1'b0, 1'b0, "status with the second frame abandoned");
-    realign(first);
+    check_status(1, 1'b0, 1'b0, "status with the second frame abandoned");
+    realign(first, "the enable was set a second time");
     wait_results(expected_total);
-    check_status(int'(frames) - first, 1'b0, 1'b1, "status after the last frame");
+    check_status(int'(frames) - first + 1, 1'b0, 1'b1, "status after the last frame");
   endtask
 
   task automatic run_idle();
@@ -927,7 +1009,7 @@ module galley_me_tb;
 
   // sequence
   initial begin
-    for (int i = 0; i < 19; i++)
+    for (int i = 0; i < PARAM_WORDS; i++)
       params[i] = '0;
     for (int i = 0; i < 4; i++)
       update[i] = '0;
@@ -958,7 +1040,7 @@ module galley_me_tb;
       "workload":   run_workload();
       "stalls":     run_stalls();
       "conflict":   run_conflict();
-      "fade", "edges", "mismatch":
+      "fade", "edges", "mismatch", "weak":
                     run_frames();
       "core_reset": run_core_reset();
       "cfg_reset":  run_cfg_reset();

@@ -14,6 +14,7 @@ module luma_source #(
   input  logic [31:0]  offset,
   input  logic [31:0]  move_x,
   input  logic [31:0]  move_y,
+  input  logic [31:0]  picture,
   input  logic [31:0]  stall_chance,
   input  logic [31:0]  stall_seed,
   output logic         valid = 1'b0,
@@ -53,6 +54,30 @@ module luma_source #(
     return value;
   endfunction
 
+  function automatic int floor_mod(input int value, input int divisor);
+    return ((value % divisor) + divisor) % divisor;
+  endfunction
+
+  // noisy triangle ramp along x in bands of 16 rows, flat between them
+  function automatic logic [31:0] ramp(input logic [31:0] ramp_seed, input int x, input int y);
+    int phase;
+    int level;
+    if (floor_mod(y + 4, 32) >= 16)
+      return 32'd128;
+    phase = floor_mod(x, 64);
+    level = 32 + 6 * (phase < 64 - phase ? phase : 64 - phase);
+    level = level + int'(texture(ramp_seed, x, y) % 32'd3) - 1;
+    return 32'(level);
+  endfunction
+
+  function automatic logic [31:0] source(input logic [31:0] source_seed, input int x, input int y);
+    if (picture == 32'd1)
+      return ramp(source_seed, x, y);
+    if (picture == 32'd2)
+      return 32'd128;
+    return texture(source_seed, x, y);
+  endfunction
+
   // picture pixel, x and y already inside the picture
   function automatic logic [7:0] pixel(input int frame_index, input int x, input int y);
     logic [31:0] seed_a;
@@ -60,9 +85,9 @@ module luma_source #(
     int          level;
     seed_a = seed + frame_index;
     if (!FRAME_B)
-      return texture(seed_a, x, y)[7:0];
+      return source(seed_a, x, y)[7:0];
     seed_b = seed_a + seed_b_offset;
-    level = (int'(gain) * int'(texture(seed_b, x - int'(move_x), y - int'(move_y)))) >>> 4;
+    level = (int'(gain) * int'(source(seed_b, x - int'(move_x), y - int'(move_y)))) >>> 4;
     level = level + int'(offset);
     return 8'(clamp(level, 0, 255));
   endfunction

@@ -21,6 +21,17 @@ module result_sink (
   int          received = 0;
   int          mismatches = 0;
   int          extra_beats = 0;
+  int          mark_errors = 0;
+
+  // position from the frame marks alone, as the interpolator keeps it
+  int          frame = -1;
+  int          count = 0;
+  int          first_frame = 0;
+  int          abandoned_frame = -1;
+  int          abandoned_count = 0;
+  logic        mark_due = 1'b0;
+  logic        may_abandon = 1'b0;
+  string       mark_reason = "";
   longint      cycle = 0;
   longint      beat_start = 0;
   logic        holding = 1'b0;
@@ -47,17 +58,90 @@ module result_sink (
     return expected.size();
   endfunction
 
-  // results of an abandoned frame are never sent, so the comparison moves on
-  function automatic void skip_to(input int index);
-    if (index > next_index)
-      next_index = index;
+  // The next frame mark starts frame first_frame at the earliest, the frame on
+  // which the DMA streams align after a disturbance. The count itself restarts
+  // only on a mark.
+  function automatic void expect_frame(input int first);
+    first_frame = first;
   endfunction
 
-  function automatic string place(input int index);
+  // after a core reset or a new enable the next result must carry the mark
+  function automatic void expect_mark(input string reason);
+    mark_due = 1'b1;
+    may_abandon = 1'b1;
+    mark_reason = reason;
+  endfunction
+
+  // a frame may end short only after a disturbance
+  function automatic void allow_abandon();
+    may_abandon = 1'b1;
+  endfunction
+
+  function automatic string place(input int frame_index, input int block);
+    return $sformatf("frame %0d row %0d column %0d", frame_index, block / int'(width),
+                     block % int'(width));
+  endfunction
+
+  function automatic void mark_error(input string message);
+    mark_errors++;
+    if (mark_errors <= 10)
+      $display("ERROR: %s", message);
+  endfunction
+
+  function automatic void take(input logic [63:0] beat);
     int blocks;
+    int index;
     blocks = int'(width) * int'(height);
-    return $sformatf("frame %0d row %0d column %0d", index / blocks, (index % blocks) / int'(width),
-                     index % int'(width));
+
+    if (beat[15]) begin
+      if (frame >= 0 && count < blocks) begin
+        if (!may_abandon)
+          mark_error($sformatf("frame mark at %0.3f ns after %0d of %0d results of frame %0d, with no disturbance",
+                               $realtime, count, blocks, frame));
+        abandoned_frame = frame;
+        abandoned_count = count;
+        $display("frame mark at %0.3f ns after %0d of %0d results of frame %0d", $realtime, count,
+                 blocks, frame);
+      end else begin
+        abandoned_frame = -1;
+      end
+      frame = frame + 1 > first_frame ? frame + 1 : first_frame;
+      count = 0;
+      may_abandon = 1'b0;
+    end else if (mark_due) begin
+      mark_error($sformatf("first result after %s has no frame mark: %h at %0.3f ns", mark_reason,
+                           beat, $realtime));
+    end
+    mark_due = 1'b0;
+
+    if (frame < 0) begin
+      mark_error($sformatf("result %h at %0.3f ns before any frame mark", beat, $realtime));
+      return;
+    end
+    index = frame * blocks + count;
+    if (count >= blocks || index >= expected.size()) begin
+      extra_beats++;
+      $display("ERROR: result beat %h beyond %s", beat,
+               count >= blocks ? $sformatf("the %0d blocks of frame %0d", blocks, frame)
+                               : $sformatf("the %0d expected", expected.size()));
+    end else begin
+      if (beat !== expected[index]) begin
+        mismatches++;
+        if (mismatches <= 10) begin
+          $display("ERROR: result mismatch at %s (beat %0d): expected %h, seen %h",
+                   place(frame, count), index, expected[index], beat);
+          if (abandoned_frame >= 0 && abandoned_count < blocks &&
+              beat === expected[abandoned_frame * blocks + abandoned_count])
+            $display("  the beat is the result of abandoned %s, after the next frame mark",
+                     place(abandoned_frame, abandoned_count));
+        end
+      end
+      present_cycle[index] = beat_start;
+    end
+    if (abandoned_frame >= 0)
+      abandoned_count++;
+    count++;
+    next_index = index + 1;
   endfunction
 
   always @(posedge clk) begin
@@ -73,23 +157,11 @@ module result_sink (
         beat_start = cycle;
 
       if (valid && ready) begin
-        if (next_index >= expected.size()) begin
-          extra_beats++;
-          $display("ERROR: result beat %h beyond the %0d expected", data, expected.size());
-        end else begin
-          if (data !== expected[next_index]) begin
-            mismatches++;
-            if (mismatches <= 10)
-              $display("ERROR: result mismatch at %s (beat %0d): expected %h, seen %h",
-                       place(next_index), next_index, expected[next_index], data);
-          end
-          present_cycle[next_index] = beat_start;
-        end
+        take(data);
         if (received == 0)
           first_time = $realtime;
         last_time = $realtime;
         received++;
-        next_index++;
       end
 
       holding <= valid && !ready;
