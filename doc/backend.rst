@@ -19,7 +19,7 @@ final    ``flow/final.tcl``,       ``route.odb``     ``final.odb``, ``final.def`
 ======== ========================= ================= ==========================
 
 The stages are run by ``make stitch``, ``make cts``, ``make route`` and
-``make final`` (rules in ``flow/backend.mk``), each on six pinned cores.
+``make final`` (rules in ``flow/backend.mk``), each on eight pinned cores.
 Reports go to ``build/flow/reports`` and logs to ``build/flow/logs``.
 
 Scan chains
@@ -34,17 +34,23 @@ to the port, and then connects the scan inputs in sixteen chains.
 chains  clock      length     ports              cells
 ======= ========== ========== ================== ==============================
 0 to 14 core_clk   1,289 or   ``scan_in[i]``,    every ``core_clk`` flip-flop,
-                   1,290      ``scan_out[i]``    in stripes from west to east
+                   1,290      ``scan_out[i]``    grouped by clock gate
 15      cfg_clk    86         ``scan_in[15]``,   every ``cfg_clk`` flip-flop
                               ``scan_out[15]``
 ======= ========== ========== ================== ==============================
 
-The ``core_clk`` flip-flops are split by x into fifteen stripes of equal
-count. Each chain runs north along the western half of its stripe and back
-south along the eastern half, so both of its ends lie near the scan ports on
-the south edge. The ``cfg_clk`` flip-flops form a chain of their own, so that
-no chain crosses between the asynchronous clocks and no lockup latch is
-needed.
+Neighbours in a chain share a clock gate wherever possible. The branches of
+different gates reach their registers up to 90 ps apart at the fast corner
+(run C03), and every scan path from one branch to another then needs hold
+delay. The ``core_clk`` flip-flops are grouped by the clock gate that drives
+them (128 groups, the ungated registers forming one), each group is ordered
+in a snake over stripes 10 um wide, and the groups follow one another in a
+snake over stripes 60 um wide by their centroids. The whole sequence is then
+cut into fifteen chains of equal length. Against chains in plain stripes this
+halved the hold repair after the clock tree (7,836 delay cells against
+14,165, run C04) for 26% more scan wire (144 mm against 115 mm by HPWL). The
+``cfg_clk`` flip-flops form a chain of their own, so that no chain crosses
+between the asynchronous clocks and no lockup latch is needed.
 
 The first stage of each two-stage synchroniser (``sync_cell``) is kept in the
 chain directly ahead of its own second stage. A chain therefore never ends on
@@ -206,7 +212,7 @@ Fill
    placer matches the flavour of a gap to its neighbours.
 
 Detailed route
-   ``detailed_route`` runs on six threads.
+   ``detailed_route`` runs on eight threads.
 
 Final views
 -----------

@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below has a
-failing case, the fix taken into the specification, and the test or run that
-covers it. Runs are those of the testbench (verification document, section
+Each finding below is a case in which the plan, read against the
+requirements, would fail or leave a behaviour open. Each has its failing
+case, the fix taken into the specification, and the test or run that covers
+it. Runs are those of the testbench (verification document, section
 Runs) unless another check is named.
 
 .. list-table::
@@ -69,8 +69,8 @@ Runs) unless another check is named.
    * - R11
      - One feed point every 50 um for each rail reads about 3.3% of drop against 3%
      - serious
-     - Each bump modelled as its 16 um pad,    ` feed points on every M9 strap under it
-     - `signoff`` ir check at every full run
+     - Each bump modelled as its 16 um pad, with a feed point on every M9 strap under it (``signoff/galley_me_power.toml``, written by ``scripts/power_sources.tcl``)
+     - ``signoff`` ir check at every full run
    * - R12
      - 328 west pins do not fit the 12 um of the west edge left free on M4
      - minor
@@ -82,8 +82,8 @@ Runs) unless another check is named.
      - Every input drops unmarked beats while aligning and holds a marked one
      - ``core_reset`` (the temporal-vector stream is in mid-frame when the reset ends)
 
-R13 came from the specification work that followed the review and changes
-the plan's alignment rule for the temporal-vector input.
+R13 came from the specification work that followed and changes the plan's
+alignment rule for the temporal-vector input.
 
 Review of the specification
 ---------------------------
@@ -91,9 +91,9 @@ Review of the specification
 The specification departs from the plan in its alignment and frame rules, the
 ring of word slots, the merge at row ends, the candidate table, the gradient
 coding and the frame-level behaviour. These departures, R13 among them, were
-reviewed in the same way by a reviewer who had no part in them and was given
-only the requirements, the plan and the specification. The findings and their
-fixes follow. The ring, the merge cases, the candidate table, the gradient
+read in the same way against the requirements, the plan and the
+specification. The findings and their fixes follow, with R24 to R27 from a
+later reading of the plan's frame marks, resets and cost. The ring, the merge cases, the candidate table, the gradient
 coding, the cost width, the slot schedule and the recursion bound held up
 against the cases tried.
 

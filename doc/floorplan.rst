@@ -88,8 +88,10 @@ B3        south   4       MX            west
 Ranks count from the north in the columns and from the west in the rows.
 A column is centred on the core height. The rows stand on the north and south
 core edges and start 10 um east of the west column. A pair is two macros with
-a 10 um channel between them, and the second pair follows the first at a gap
-of 0.048 um.
+a 30 um channel between them, and the second pair follows the first at a gap
+of 0.048 um. The pair's 1,040 signal pins leave the channel through its
+mouth on M3, M5 and M7, and a 10 um mouth overflowed in global routing with
+the read data of both RAMs (run R05).
 
 The vector RAMs of the forward direction fill the north pocket and those of
 the backward direction the south pocket. ``prev0`` and ``prev1`` trade roles
@@ -114,12 +116,12 @@ Channels and keep-outs
 ----------------------
 
 Every pin edge keeps a channel at least 10 um deep, free of other macros and
-of the core edge. The RAM pins need about 50 ps of hold at every corner, about
+of the core edge, and a row pair shares one of 30 um. The RAM pins need about 50 ps of hold at every corner, about
 five buffers for each input, and the channel holds them. Each channel carries
 a soft placement blockage, so that global placement keeps logic out and the
 buffers of later repair can still be placed there. The pocket channel between
 ``prev0`` and ``prev1`` is exactly 10 um. The channel between ``above`` and
-the east column is shared by two pin edges and is about 82 um on this
+the east column is shared by two pin edges and is about 42 um on this
 outline.
 
 Rows are cut 2 um around every macro, which is also the halo of the edges

@@ -67,7 +67,7 @@ source $kit(tracks_script)
 # one bank sit side by side and the frame select next to them changes only
 # between search phases. The column macros turn their read-data band towards
 # the inner corner of their cluster's L. The row macros stand upright in pairs,
-# A facing B across one channel, because the router finds no access to the
+# A facing B across one wide channel, because the router finds no access to the
 # corner pin (rd_out[0]) of a fakeram7_64x256 in any rotated orientation.
 set window_width [um [[[lindex $window_rams 0] getMaster] getWidth]]
 set window_height [um [[[lindex $window_rams 0] getMaster] getHeight]]
@@ -83,7 +83,7 @@ set top [expr {$margin + $core_height}]
 set gap 0.048
 set column_top [expr {$bottom + ($core_height + 4 * $window_height + 3 * $gap) / 2}]
 set row_start [expr {$left + $window_width + $outline(channel)}]
-set pair_width [expr {2 * $window_width + $outline(channel)}]
+set pair_width [expr {2 * $window_width + $outline(pair_channel)}]
 set east_column [expr {$right - $window_width}]
 
 set placements {}
@@ -108,7 +108,7 @@ foreach inst $window_rams {
         }
     } else {
         set pair [expr {$cluster % 2}]
-        set x [expr {$row_start + $pair * ($pair_width + $gap) + $second * ($window_width + $outline(channel))}]
+        set x [expr {$row_start + $pair * ($pair_width + $gap) + $second * ($window_width + $outline(pair_channel))}]
         if {$cluster < 2} {
             set y [expr {$top - $window_height}]
             set orient [expr {$second ? "R0" : "MY"}]
