@@ -97,7 +97,7 @@ reason = "held in core_clk until the request falls, and taken in cfg_clk only on
 
 [[crossing]]
 scheme = "other"
-from = ["u_config_port.cfg_rdata[23]"]
+from = ["u_config_port.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last flop of the cfg_clk scan chain drives scan_out[15], which carries data only in shift, where the tester clocks both domains"
+reason = "the last flop of the cfg_clk scan chain, which the stitch picks by location, drives scan_out[15]; that port carries data only in shift, where the tester clocks both domains"
