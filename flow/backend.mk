@@ -5,10 +5,11 @@
 BACKEND_CPUS ?= 0-7
 BACKEND := taskset -c $(BACKEND_CPUS) $(OPENROAD)
 
-.PHONY: stitch cts route final
+.PHONY: stitch cts route detail final
 stitch: $(BUILD)/stitch.odb
 cts: $(BUILD)/cts.odb
-route: $(BUILD)/route.odb
+route: $(BUILD)/route_global.odb
+detail: $(BUILD)/route.odb
 final: $(BUILD)/final.gds
 
 define backend_run
@@ -28,9 +29,14 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	@grep '^cts:\|^Vt:' $(LOGS)/cts.log
 
 $(eval $(call inputs,route,$(BUILD)/cts.odb flow/route.tcl constraints/galley_me_func.sdc $(STAGE_SCRIPTS)))
-$(BUILD)/route.odb: $(BUILD)/route.inputs
+$(BUILD)/route_global.odb: $(BUILD)/route.inputs
 	$(call backend_run,route,flow/route.tcl)
 	@grep '^route' $(LOGS)/route.log
+
+$(eval $(call inputs,detail,$(BUILD)/route_global.odb flow/detail_route.tcl $(STAGE_SCRIPTS)))
+$(BUILD)/route.odb: $(BUILD)/detail.inputs
+	$(call backend_run,detail,flow/detail_route.tcl)
+	@grep 'Total wire length' $(LOGS)/detail.log | tail -n 1
 
 # the stream step runs from a copy of the platform's layer files under the
 # build folder, next to the DEF, because the .lyt finds its LEFs from there.

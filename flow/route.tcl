@@ -58,6 +58,13 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_c
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -format full_clock_expanded -digits 1 > $reports/route_global_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_global_electrical.rpt
+
+# antennas
+# the technology LEF of ASAP7 carries no antenna rules, so the check is
+# expected to find nothing and there is no diode to repair with.
+check_antennas -report_file $reports/route_global_antennas.rpt
+
+global_connect
 write_db $build/route_global.odb
 
 # gate for detailed routing
@@ -68,30 +75,3 @@ set hold_floor -5
 if {[worst slow max] < $setup_floor || [worst fast min] < $hold_floor} {
     error "timing after global route is too far from met for detailed routing"
 }
-
-# antennas
-# the technology LEF of ASAP7 carries no antenna rules, so the check is
-# expected to find nothing and there is no diode to repair with.
-check_antennas -report_file $reports/route_global_antennas.rpt
-
-# fill
-# fill goes in ahead of the router, so that it sees the rails of every cell.
-# Each flavour needs its own fill, because the placer keeps the implant of
-# a gap equal to that of its neighbours.
-set fill {}
-foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill
-check_placement -verbose
-global_connect
-
-# detailed route
-pin_access
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/route_maze.log \
-    -verbose 1 -drc_report_iter_step 10
-check_antennas -report_file $reports/route_antennas.rpt
-
-write_db $build/route.odb

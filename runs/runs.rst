@@ -4,7 +4,8 @@ Runs
 Timing is in ps: setup at the slow corner, hold at the fast corner. P01 and
 P02 include every path. From C01 on, the flow sessions leave out the setup of
 paths from the scan ports, which ``func`` does not time at sign-off
-(``scan_en`` is held low there). Area is the standard-cell area and
+(``scan_en`` is held low there), and from P03 on the placement figure is read
+with ``scan_en`` held low as well. Area is the standard-cell area and
 utilization that OpenROAD reports. A dash marks a figure that the run did not
 reach. No run has reached detailed routing yet, so there is no DRC count.
 
@@ -19,9 +20,19 @@ R01       global route   -        -      -        0         -     -
 R02       global route   +101.3   0      +2.5     0         -     -
 C03       tree, repair   +74.3    0      -40.0    -         -     43,300 (57%)
 R03       global route   +68.4    0      -5.3     0         -     -
+P03       placement      +144.8   0      -        -         -     41,153 (54%)
+C04       tree, repair   +16.2    0      -2.2     -         -     42,966 (57%)
+R05a      global route   +2.6     0      -2.6     0         -     -
+P04       placement      +156.6   0      -        -         -     41,277 (54%)
+C05       tree, repair   +53.8    0      -3.7     -         -     43,109 (57%)
+R05b      global route   +79.3    0      -3.0     0         -     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
 utilization). P02, C03 and R03 are on the outline sized from the measured
 synthesis area (52%). Detailed routing stopped at pin access to the rotated
-RAMs of the north and south rows on both outlines (record R02).
+RAMs of the north and south rows on both outlines (record R02), which no
+placement of a rotated RAM cures (R04). From P03 on the RTL is frozen, the
+outline is sized from its synthesis, and the row RAMs stand upright: P03 to
+R05a with a 10 um channel for each row pair, P04 to R05b with 30 um (record
+R05). Global-route figures are after the repair at global route.
