@@ -35,16 +35,19 @@ set core [at_mean_arrival core_clk]
 set cfg [at_mean_arrival cfg_clk]
 
 # streams and scan, core_clk
+# chain 15 holds the cfg_clk flops, so its two ports go with cfg_clk below.
 set core_in [get_ports {luma_a_valid luma_a_data[*] luma_b_valid luma_b_data[*] tvec_valid tvec_data[*] mv_ready scan_en scan_in[*]}]
+set core_in [remove_from_collection $core_in [get_ports {scan_in[15]}]]
 set core_out [get_ports {luma_a_ready luma_b_ready tvec_ready mv_valid mv_data[*] scan_out[*]}]
+set core_out [remove_from_collection $core_out [get_ports {scan_out[15]}]]
 set_input_delay {*}$core -max 5000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 5000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-# register port, cfg_clk
-set cfg_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set cfg_out [get_ports {cfg_ack cfg_rdata[*]}]
+# register port and the cfg_clk scan chain, cfg_clk
+set cfg_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[15]}]
+set cfg_out [get_ports {cfg_ack cfg_rdata[*] scan_out[15]}]
 set_input_delay {*}$cfg -max 5000 $cfg_in
 set_input_delay {*}$cfg -min 0 $cfg_in
 set_output_delay {*}$cfg -max 5000 $cfg_out

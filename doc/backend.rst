@@ -5,21 +5,22 @@ The back end takes the placed database through scan stitching, the clock
 tree, routing and the final views. Each stage reads the database of the stage
 before it and writes its own under ``build/flow``.
 
-======== ========================= ================= ==========================
-stage    script                    reads             writes
-======== ========================= ================= ==========================
-stitch   ``flow/scan_stitch.tcl``  ``place.odb``     ``stitch.odb``,
-                                                     ``scan_chains.txt``
-cts      ``flow/cts.tcl``          ``stitch.odb``    ``cts.odb``
-route    ``flow/route.tcl``        ``cts.odb``       ``route_global.odb``,
-                                                     ``route.odb``
-final    ``flow/final.tcl``,       ``route.odb``     ``final.odb``, ``final.def``,
-         ``flow/stream.py``                          ``final.v``, ``final.spef``,
-                                                     ``final.gds``
-======== ========================= ================= ==========================
+======== ========================= ==================== ==========================
+stage    script                    reads                writes
+======== ========================= ==================== ==========================
+stitch   ``flow/scan_stitch.tcl``  ``place.odb``        ``stitch.odb``,
+                                                        ``scan_chains.txt``
+cts      ``flow/cts.tcl``          ``stitch.odb``       ``cts.odb``
+route    ``flow/route.tcl``        ``cts.odb``          ``route_global.odb``
+detail   ``flow/detail_route.tcl`` ``route_global.odb`` ``route.odb``
+final    ``flow/final.tcl``,       ``route.odb``        ``final.odb``, ``final.def``,
+         ``flow/stream.py``                             ``final.v``, ``final.spef``,
+                                                        ``final.gds``
+======== ========================= ==================== ==========================
 
-The stages are run by ``make stitch``, ``make cts``, ``make route`` and
-``make final`` (rules in ``flow/backend.mk``), each on eight pinned cores.
+The stages are run by ``make stitch``, ``make cts``, ``make route``, ``make
+detail`` and ``make final`` (rules in ``flow/backend.mk``), each on eight
+pinned cores.
 Reports go to ``build/flow/reports`` and logs to ``build/flow/logs``.
 
 Scan chains
@@ -205,14 +206,19 @@ Antennas
    diode, so there is nothing to repair. ``check_antennas`` runs after
    global and detailed routing and is expected to find nothing.
 
-Fill
-   Every row is filled (``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to
-   ``DECAPx10``) before detailed routing, so that the router sees the rails
-   of every cell. The fill of all three flavours is offered, because the
-   placer matches the flavour of a gap to its neighbours.
-
 Detailed route
-   ``detailed_route`` runs on eight threads.
+   ``detailed_route`` runs on eight threads in a session of its own, which
+   reads ``route_global.odb`` with its guides and loads no timing views. In
+   the session of global routing, with both corners, the repair and the fill
+   loaded, the router had grown to 47 GB by its second iteration, with 1 GB
+   of the machine left.
+
+Fill
+   Every row is filled with ``FILLERxp5`` and ``FILLER`` after detailed
+   routing. The filler cells carry only the rails, which the grid already
+   draws, so the router need not see them. The fill of all three flavours is
+   offered, because the placer matches the flavour of a gap to its
+   neighbours. No decap cell is placed.
 
 Final views
 -----------

@@ -9,7 +9,7 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/galley_me_func.sdc"]
+sdc = ["constraints/galley_me_func.sdc", "constraints/galley_me_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -100,4 +100,4 @@ scheme = "other"
 from = ["u_config_port.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last flop of the cfg_clk scan chain, which the stitch picks by location, drives scan_out[15]; that port carries data only in shift, where the tester clocks both domains"
+reason = "the last flop of the cfg_clk scan chain, which the stitch picks by location, drives scan_out[15]; that port carries data only in shift, where it is timed on cfg_clk"
