@@ -87,7 +87,7 @@ early: $(BUILD)/place.odb
 
 include flow/backend.mk
 include scripts/checks.mk
--include scripts/gate_level.mk scripts/physical_checks.mk
+include scripts/gate_level.mk scripts/physical_checks.mk
 
 # sign-off: the whole flow to GDS, the command, then the project's own checks,
 # which run even when the command fails

@@ -158,3 +158,599 @@ in use. Stream traffic and a reset of one domain alone are covered by the
 two-state runs ``core_reset`` and ``cfg_reset`` (Galley-ME verification,
 section Runs), and the edges of ``cfg_clk`` keep one phase against
 ``core_clk``.
+
+Physical checks
+---------------
+
+Six checks hold the routed block to the targets of the specification that
+``signoff`` does not measure. They read the databases, logs and reports of
+the flow in ``build/flow``, or in the folder that ``FLOW_BUILD`` names (the
+Makefile sets it from ``BUILD``), and write only under
+``build/physical_checks``. ``make physical-checks`` runs all six and fails if
+any of them fails, and each has a target of its own. Every OpenROAD session
+sources ``tech/kit.tcl``, runs on two threads and is pinned to the cores in
+``PHYSICAL_CPUS`` (13 and 14 unless set).
+
+============================== ==================================== ======================
+target                         script                               reads
+============================== ==================================== ======================
+``physical-check-outline``     ``scripts/check_floorplan.tcl``      ``place.odb``
+``physical-check-port-clocks`` ``scripts/check_port_clocks.py``     ``final.odb``,
+                                                                    ``final.spef``
+``physical-check-vt``          ``scripts/check_vt_share.tcl``       ``final.odb``
+``physical-check-rc``          ``scripts/check_rc_table.tcl``       ``final.odb``
+``physical-check-endpoints``   ``scripts/check_endpoints.py``       ``route_global.odb``,
+                                                                    ``final.odb``,
+                                                                    ``final.spef``
+``physical-check-stages``      ``scripts/check_stage_margins.py``   stage logs, sign-off's
+                                                                    report
+============================== ==================================== ======================
+
+A target prints the check's verdict line and any ``FAIL`` item, and keeps the
+whole output in ``build/physical_checks/NAME.log``. It passes only on a
+``PASS`` verdict with exit status 0, so a missing file, a crash, an unread
+line or a session that runs past one hour fails it.
+
+Outline and starting utilization
+--------------------------------
+
+The floorplan check (Galley-ME floorplan, section Check) holds the starting
+utilization to 52% within 1 percentage point and the core aspect to 1.6
+within 0.01. It takes the standard-cell area that the floorplan stage measured
+in the synthesized netlist and recorded in the database, adds the area of the
+22 macros and divides by the core area. It also compares the outline with
+the sizing in ``flow/outline.tcl`` and with the outline table of the floorplan
+document, and fails on any of these:
+
+- a core width or height other than the sizing of ``flow/outline.tcl``
+  computes from its cell area, 52% and 1.6:1, rounded to whole rows and
+  sites as ``flow/floorplan.tcl`` does, or a die margin other than 2.16 um;
+- a cell area in the document's outline table other than the one in
+  ``flow/outline.tcl``;
+- a core size, area, row count, aspect or die size other than the
+  document's, to its last digit, or a table without these rows.
+
+The verdict line gives the core and die size, the aspect and the starting
+utilization. ``UTILIZATION_TOLERANCE`` (percentage points) and
+``FLOORPLAN_DOC`` replace the tolerance and the document, and
+``FLOORPLAN_DB`` the database.
+
+Clock arrival at the port registers
+-----------------------------------
+
+The check times ``final.odb`` with ``final.spef`` in one OpenROAD session for
+each corner, slow and then fast, with only that corner's Liberty read, because
+the latencies of two corners loaded together mix. Each session
+(``scripts/port_clocks.tcl``) reads the functional SDC with ``SIGNOFF_MODE``
+set and ``::clock_tree_built`` at 1, as sign-off does, propagates the clocks
+and reads the SPEF again after the SDC's port loads. The latency of a register
+is the late arrival of the rising clock edge at its clock pin, with the SDC's
+derates.
+
+The port registers of an interface are the registers whose data input lies in
+the fan-out of its inputs (capture) and those whose clock pin starts a path to
+its outputs (launch).
+
+========== ========== ============================================ ==========================
+interface  clock      inputs                                       outputs
+========== ========== ============================================ ==========================
+luma_a     core_clk   ``luma_a_valid``, ``luma_a_data``            ``luma_a_ready``
+luma_b     core_clk   ``luma_b_valid``, ``luma_b_data``            ``luma_b_ready``
+tvec       core_clk   ``tvec_valid``, ``tvec_data``                ``tvec_ready``
+mv         core_clk   ``mv_ready``                                 ``mv_valid``, ``mv_data``
+cfg        cfg_clk    ``cfg_req``, ``cfg_write``, ``cfg_addr``,    ``cfg_ack``, ``cfg_rdata``
+                      ``cfg_wdata``
+========== ========== ============================================ ==========================
+
+Two bars apply to each interface at each corner. Both follow from the port
+budgets and clock uncertainty of the specification's limits.
+
+Skew
+   The spread of latency over the interface's port registers must not
+   exceed the setup uncertainty of its clock. The port budgets count from one
+   arrival, the mean over the block's registers, and the far register of an
+   interface is clocked at that arrival. A spread within one interface is
+   then clock error at the boundary that no budget holds, and the setup
+   uncertainty is the whole allowance for clock error there.
+
+Insertion delay
+   The latest latency of the registers that launch the interface's outputs
+   must not exceed the period less the output budget and the setup
+   uncertainty. Where the SoC cannot delay the far register by the block's
+   insertion delay, for example because one buffer feeds both, that delay
+   adds to the output path, and the output path has only the part of the
+   cycle that the budget and the uncertainty leave.
+
+========== ======== ============= ============== =========== ==============
+interface  period   setup         output budget  skew bar    insertion bar
+           (ps)     uncertainty   (ps)           (ps)        (ps)
+                    (ps)
+========== ======== ============= ============== =========== ==============
+luma_a     1,250    37            500            37          713
+luma_b     1,250    37            500            37          713
+tvec       1,250    37            560            37          653
+mv         1,250    37            625            37          588
+cfg        10,000   300           4,500          300         5,200
+========== ======== ============= ============== =========== ==============
+
+The latency of every register of each clock, and of the port registers of
+each clock together, is reported and not judged, because sign-off times the
+skew inside the block in its slack. Sign-off also holds each port register
+to its distance from the mean arrival (``signoff help timing``, clocks),
+which this check does not repeat. The input side has no insertion bar,
+because a later clock at a capture register only adds to its setup time, and
+its hold is timed by sign-off. The scan ports belong to no interface.
+
+Each session writes every register's early and late latency to
+``build/physical_checks/port_clocks/CORNER.tsv``, and the check writes the
+figures of each group to ``summary.tsv``. ``PORT_CLOCK_TABLES`` judges the
+tables in another folder without running the sessions, and
+``PORT_CLOCK_BAR_SCALE`` multiplies every bar.
+
+SLVT share
+----------
+
+The check reads ``final.odb`` and counts the standard cells of each Vt
+flavour with ``kit_vt_count`` of the technology set-up, which leaves out taps,
+fill and decap, and then calls ``kit_check_vt``. It fails when SLVT cells are
+more than 28% of the count, when the kit's own cap is looser than 28%, or
+when a cell belongs to no known flavour. ``PHYSICAL_DB`` names another
+database and ``SLVT_CAP`` another cap.
+
+RC table against extraction
+---------------------------
+
+The flow estimates wires from the platform's per-layer table
+(``setRC.tcl``, sourced through ``kit(rc_script)``) and gives clock wires the
+values of M5 (``set_wire_rc -clock -layer M5``). The check reads the routed
+database, sets the table with ``kit_restrict`` as the stages do and reads it
+back from the estimator, so it judges the values that the stages use.
+
+It then extracts the database with OpenRCX and the kit's rules
+(``rcx_patterns.rules``) at ``-max_res 0``, so that every wire shape is a
+segment of its own. For each layer from M2 to M7 a least-squares line is fitted
+to the resistance of the segments against their length, and another to their
+ground and coupling capacitance, over the segments of at least 1 um. The slope
+of each line is the layer's unit value, and its intercept the fixed part
+at the segment's ends. The clock row fits the wire segments of the clock nets,
+on whatever layer, and compares them with the M5 values. Each unit value must
+lie within 5% of the table's. A row with fewer than 100 segments fails as
+unmeasured.
+
+The fixed part is reported and not judged, because the table has only a unit
+value for each layer and a resistance for each via. The fit is written to
+``build/physical_checks/rc_table/layers.tsv``. ``PHYSICAL_DB`` names another
+database and ``RC_TOLERANCE`` another bar (as a fraction).
+
+Endpoint slack after global route
+---------------------------------
+
+The check times two databases in sessions of their own
+(``scripts/endpoint_slacks.tcl``) and lists the worst setup slack of every
+endpoint. An endpoint that ends paths of more than one group is listed once,
+with its worst slack. The global-route session reproduces the route stage's
+own figure, 79.3 ps on the current ``route_global.odb`` as in its route log.
+
+================ =================================== ===================================
+                 global route                        signed off
+================ =================================== ===================================
+database         ``route_global.odb``                ``final.odb``
+Liberty          slow and fast, as the route stage   slow alone
+parasitics       global-route estimate from the      ``final.spef``
+                 guides in the database
+constraints      functional SDC, ``scan_en`` free,   functional SDC with
+                 no setup from the scan inputs, as   ``SIGNOFF_MODE`` set, ``scan_en``
+                 in the route stage                  held at 0
+slack read at    slow                                slow
+================ =================================== ===================================
+
+The 1,000 worst endpoints at global route are looked up by pin name among the
+signed-off endpoints. An endpoint that is missing there counts as a miss. The
+check passes when at least 95% of them lie within 40 ps. It writes both lists
+and ``compare.tsv`` (each endpoint's two slacks) to
+``build/physical_checks/endpoints``. ``GLOBAL_SLACKS`` and ``FINAL_SLACKS``
+judge other lists without running the sessions, and ``ENDPOINT_COUNT``,
+``ENDPOINT_WINDOW_PS`` and ``ENDPOINT_SHARE`` replace the figures of the bar.
+
+Stage margins
+-------------
+
+The check reads the last setup line of each stage's log in
+``build/flow/logs`` and the setup margin that the stage script sets.
+
+============= ============== ===================================== ========
+stage         log            line                                  margin
+============= ============== ===================================== ========
+placement     ``place.log``  ``place: setup WNS``                  0
+clock tree    ``cts.log``    ``cts: setup WNS``                    10
+global route  ``route.log``  ``route_repaired: setup WNS``, or     5
+                             ``route_global: setup WNS`` when the
+                             stage did not repair
+============= ============== ===================================== ========
+
+The margin is read from ``set setup_margin`` in ``flow/cts.tcl`` and
+``flow/route.tcl``. Placement repairs no setup and has no margin. The
+signed-off WNS is the worst ``setup_slack_func_CORNER_ns`` figure of
+``build/signoff/full/report.json`` when that report is newer than the final
+views. Until then the check times the final database itself in the signed-off
+session of the endpoint check, and the verdict line says so. The check passes
+when each stage's WNS less its margin lies within 25 ps of the signed-off WNS.
+``STAGE_LOGS``, ``SIGNOFF_REPORT`` and ``STAGE_WINDOW_PS`` replace the logs,
+the report and the bar.
+
+Bad inputs
+----------
+
+``make physical-checks-selftest`` (``tests/physical/selftest.sh``) runs each
+check on a bad input, and passes only if every one fails with the finding
+that the input should cause. The inputs that the project writes are in
+``tests/cases/physical``. The SLVT case swaps LVT and RVT cells of the newest
+database in ``build/flow`` to their SLVT twins until SLVT is 30% of the cells
+(``tests/physical/swap_to_slvt.tcl``) and writes the copy under
+``build/physical_checks/selftest``, with the logs of every case.
+
+====================== ====================================== ====================================
+case                   bad input                              expected finding
+====================== ====================================== ====================================
+outline_utilization    tolerance of 0.001 points              ``FAIL utilization``
+outline_document       outline table without its rows         ``has no core row``
+port_clocks_corrupt    latency ``INF`` in a table             ``is not a clock arrival``
+port_clocks_skewed     tables with 52 ps of skew on luma_a    ``luma_a skew 52.0 ps at slow``
+vt_swapped             database at 30% SLVT                   ``vt share: FAIL``
+rc_unrouted            the placed database                    ``too few to measure``
+endpoints_missing      lists with one endpoint missing and    ``1 missing at sign-off``
+                       one 60 ps apart (10 endpoints)
+endpoints_corrupt      a line without slack and pin           ``is not a slack and a pin``
+stages_apart           stage figures of runs P02, C03 and     ``clock tree 74.3 - 10 = 64.3 ps``
+                       R03 against 10 ps
+stages_unparsed        clock tree log without its line        ``has no setup WNS line``
+====================== ====================================== ====================================
+
+The last run caught all ten (``physical checks selftest: PASS``).
+
+Results
+-------
+
+No final views existed at the time of these runs, so the checks that read
+them ran on the newest databases in ``build/flow`` instead. For the
+port clock, endpoint and stage checks, the ``route_global.odb`` at 79.3 ps
+stood in for ``final.odb``, and its global-route estimate, written by
+``estimate_parasitics -global_routing -spef_file`` at the slow corner, stood in
+for ``final.spef``. Those figures are estimates and say nothing of
+extraction, and the endpoint result only shows that the two sessions agree.
+
+============ ========================== ======== =============================================
+check        database                   result   figures
+============ ========================== ======== =============================================
+outline      ``place.odb``              PASS     core 348.300 x 217.620 um, aspect 1.6005, die
+                                                 352.620 x 221.940 um, 52.00% at the start
+port clocks  stand-in                   FAIL     mv launch insertion 619.6 ps at slow (bar
+                                                 588), worst skew tvec 34.5 ps (bar 37)
+SLVT share   ``route_global.odb``       PASS     5,154 of 107,311 cells, 4.80%
+RC table     none routed                not run  the placed database fails as unmeasured
+endpoints    stand-in                   PASS     1,000 of 1,000 within 40 ps, median 13.1 ps
+stages       stand-in                   FAIL     WNS less margin -2341.4, 43.8 and 74.3 ps
+                                                 against -269.0 ps
+============ ========================== ======== =============================================
+
+The placement figure is set by paths from ``scan_en`` to the scan enables,
+which the place stage times and sign-off holds constant. The signed-off WNS
+of the stand-in is the path from ``scan_in[15]`` (on ``core_clk``, 625 ps) to
+the scan input of ``u_config_port.u_acknowledge_sync.first`` on ``cfg_clk``,
+under the 1,250 ps bound of the crossing. Its input delay counts from the mean
+clock arrival of 599 ps, which ``-ignore_clock_latency`` does not remove, so
+the data leaves the port at 1,224 ps and arrives 268 ps later, past the
+required 1,223 ps. The stages leave this path out, because their sessions
+declare no setup from the scan inputs.
+
+Scan shift
+----------
+
+The scan shift check simulates the netlist with ``scan_en`` high and shifts
+a pattern through each of the sixteen chains that the stitch stage builds
+(Galley-ME back end, section Scan chains). It shows that each chain runs
+from its ``scan_in`` to its ``scan_out`` through the flip-flops of the chain
+list in their listed order, with the listed length and its inversion, and
+that the chain list holds every flip-flop of the netlist.
+
+.. code-block:: text
+
+   scripts/scan_shift.sh
+   make scan-shift
+
+=================================== ==========================================
+input                               use
+=================================== ==========================================
+``build/flow/final.v``              netlist, written by ``flow/final.tcl``
+``build/flow/scan_chains.txt``      chain list, written by
+                                    ``flow/scan_stitch.tcl``
+``build/kit/kit.tcl``               typical Liberty files of the kit, for the
+                                    cell models
+``tests/scan/scan_shift_tb.sv``     testbench
+``tests/scan/clock_gate_cells.v``   clock gate model
+``rtl/models/``                     RAM models
+=================================== ==========================================
+
+The options ``--netlist``, ``--chains`` and ``--build`` replace the netlist,
+the chain list and the build folder (``build/gate_level/scan``). The make
+target runs the script on cores 9 to 12 (``GATE_LEVEL_CPUS``), and Verilator
+builds with four jobs.
+
+Cell models
+   Yosys ``read_liberty`` writes a model of every cell from the kit's typical
+   Liberty, whose functions are those of every corner. It leaves out the
+   clock gates, because their Liberty has a statetable and no function, so
+   all thirty ``ICG`` cells take the model of
+   ``tests/scan/clock_gate_cells.v``: a latch, transparent while ``CLK`` is
+   low, holds ``ENA | SE``, and ``GCLK`` is ``CLK`` AND the latch. Cells
+   without pins (taps, fill and decap) become empty modules. No cell has a
+   delay.
+
+Stimulus
+   ``core_clk`` and ``cfg_clk`` are driven from one 100 MHz clock, the shift
+   rate of ``constraints/galley_me_shift.sdc``. The clocks are in phase,
+   which is safe because no chain crosses between them. ``scan_en`` is high
+   from time zero, both resets are held high, ``mv_ready`` is high and every
+   other input is 0. Each chain is given its own pseudo-random bit stream
+   (xorshift, seeded from the chain number). ``scan_in`` is changed and
+   ``scan_out`` sampled 2.5 ns before each rising edge. The shift lasts
+   twice the longest listed chain plus 64 cycles.
+
+A bit shifted through ``k`` flip-flops is inverted ``k`` times, so it comes
+out of a chain of length ``L`` inverted when ``L`` is odd. After ``N`` edges
+the flip-flop at position ``i`` holds on ``Q`` the bit that entered at edge
+``N - i``, inverted when ``i`` is odd.
+
+The check fails on any of these conditions.
+
+================ ==================================================================
+check            fails when
+================ ==================================================================
+chain list       a line is not ``chain position instance``, a chain lies outside 0
+                 to 15 or is empty, a position is out of order, or an instance is
+                 listed twice
+flip-flops       the netlist holds a latch, a flip-flop other than ``SDFH``, or a
+                 number of flip-flops other than the list's, or a listed instance is
+                 not one of its flip-flops
+models           a cell of the netlist has no model
+chain ends       the delay and polarity at which ``scan_out`` repeats the chain's
+                 own stream, searched from 1 cycle to the shift length less 64, are
+                 not exactly one, or differ from the listed length and its inversion
+chain contents   after the last edge, the ``QN`` of a listed flip-flop, read by its
+                 hierarchical name, differs from the expected bit
+================ ==================================================================
+
+A pass ends with ``SCAN SHIFT PASS`` and a failure with ``SCAN SHIFT FAIL``
+and its reason, after the ``ERROR`` lines of the testbench. The check also
+fails when a tool or file is missing, on a Verilator error, on a time-out
+(3,600 s for the build, 1,200 s for the run), when the run ends before its
+``END`` line or reports other than sixteen chains, and on any line of the
+run's output that the script does not recognise.
+
+Bad inputs
+~~~~~~~~~~
+
+``make gate-level-selftest`` runs ``scripts/scan_shift_selftest.sh``, which
+passes only when the check fails on each of these inputs with the reason
+given.
+
+============== ============================================== ==========================
+input          made by                                        expected failure
+============== ============================================== ==========================
+swapped links  ``tests/scan/swap_links.py`` exchanges the     ``2 of 16 chains wrong``
+               scan inputs of the first two chains of equal
+               length at position 100, so both lengths stay
+               as listed
+short list     the last line of the chain list left out       ``19421 flip-flops listed``
+============== ============================================== ==========================
+
+Results
+~~~~~~~
+
+The check has been run on netlists written with ``write_verilog`` from the
+back end's stitch, clock tree and global route databases, each with the
+chain list of the same stitch run, on four cores, and on the clock tree and
+global route databases of a later back-end run with its own chain list. The
+final netlist has not been checked yet. The global route netlists hold the
+clock tree and 11,619 and 11,731 hold buffers (``HB4xp67``). Verilator took
+2.2 GB to build each netlist.
+
+====================== ======= ========== ======= ======= ====================
+netlist                chains  flip-flops build   shift   result
+====================== ======= ========== ======= ======= ====================
+``stitch.odb``         16      19,422     133 s   under   ``SCAN SHIFT PASS``,
+                                                  1 s     2,644 shift cycles
+``cts.odb``            16      19,422     119 s   under   ``SCAN SHIFT PASS``
+                                                  1 s
+``route_global.odb``   16      19,422     129 s   under   ``SCAN SHIFT PASS``
+                                                  1 s
+``cts.odb``, later run 16      19,422     133 s   under   ``SCAN SHIFT PASS``
+                                                  1 s
+``route_global.odb``,  16      19,422     138 s   under   ``SCAN SHIFT PASS``
+later run                                         1 s
+====================== ======= ========== ======= ======= ====================
+
+Chains 0 to 14 measured 1,289 flip-flops and an odd inversion, except chain
+7 with 1,290 and an even one, and chain 15 measured 86 and an even one, each
+as listed. On the bad inputs of the stitch netlist the check ended with
+``SCAN SHIFT FAIL: 2 of 16 chains wrong after 2644 shift cycles`` (chains 0
+and 1 exchanged at position 100, where neither pattern reached its own
+``scan_out``) and ``SCAN SHIFT FAIL: 19421 flip-flops listed in
+build/gate_level/selftest/scan/short_chains.txt, 19422 in ...``.
+
+Limits
+~~~~~~
+
+The simulation has no delays, so it shows the connections and the order of
+the chains and not the timing of the shift, which the shift mode of
+sign-off covers. Capture is not simulated and no test patterns are
+generated. Both clocks are driven in phase, and the ``cfg_clk`` chain is
+shifted alongside the others, not alone.
+
+Idle power
+----------
+
+The idle power check measures the standard-cell power of the block in idle
+and at full load on the final netlist with its extracted parasitics, and
+holds the idle figure to the specification's limit of 15% of full load. The
+activity comes from the testbench runs ``idle`` and ``workload``
+(Galley-ME testbench, section Figures) on the netlist.
+
+.. code-block:: text
+
+   scripts/idle_power.sh
+   make idle-power
+
+=================================== ==========================================
+input                               use
+=================================== ==========================================
+``build/flow/final.v``              netlist
+``build/flow/final.spef``           extracted parasitics, written by
+                                    ``flow/final.tcl``
+``design.json``                     bench files and the period of
+                                    ``core_clk``
+``constraints/galley_me_func.sdc``  clocks, loads and drivers
+``tests/power/power_top.sv``        wrapper that dumps the activity
+``scripts/idle_power.tcl``          power analysis in OpenROAD
+=================================== ==========================================
+
+The options ``--netlist``, ``--spef`` and ``--build`` replace the netlist,
+the parasitics and the build folder (``build/gate_level/power``). With
+``--spef none`` no parasitics are read, which serves only during
+development. ``--idle-saif`` and ``--workload-saif`` take the activity of a
+window from a file instead of a simulation.
+
+Activity
+~~~~~~~~
+
+The bench of ``design.json`` is built with Verilator on the netlist, with the
+cell models of the scan shift check, under the wrapper ``power_top``, which
+places ``galley_me_tb`` as ``bench``. The bench itself writes no file. Given
+``+saif=FILE``, the wrapper dumps the activity of every net and cell pin
+(``--trace-saif --trace-underscore``), and given ``+stop_ns=T`` it ends the
+simulation at ``T``. The internal signals of the cell models are left out of
+the dump, because only pins are annotated and tracing them made the workload
+dump nine times slower.
+
+Each run is made three times at the period of ``core_clk`` in
+``design.json``. The first must end with ``BENCH PASS`` and gives the window
+from its ``FIGURE`` lines. The other two dump and end at the start and at the
+end of the window. Verilator counts SAIF activity from time zero whatever the
+time of ``$dumpvars``, so the activity of the window is the difference of the
+two dumps (``scripts/idle_power_saif.py``). The difference is refused when
+the two files differ in structure, when a count falls, or when its duration
+is not that of the window.
+
+========== ============================================ ============
+run        window                                       length
+========== ============================================ ============
+idle       from ``idle_start_ns`` to ``idle_end_ns``,   4,000 cycles
+           with the enable clear and the clocks running
+workload   from ``workload_start_ns`` to                two rows of
+           ``workload_end_ns``, the first to the last   480 blocks
+           result
+========== ============================================ ============
+
+Power
+~~~~~
+
+For each window a fresh OpenROAD session reads the kit's LEF, the typical
+Liberty, the netlist, the functional SDC with propagated clocks and the SPEF,
+then the SAIF of the window under the scope ``power_top/bench/dut``. It
+writes ``report_activity_annotation`` and ``report_power`` to
+``build/gate_level/power/reports``. The typical corner is the default of the
+sign-off power check. The Liberty files are those of the kit view
+(``kit(lib,typical)`` and ``kit(macro_lib)``), all in
+``$FLOW_HOME/platforms/asap7/lib/NLDM``.
+
+============================================================ ==========================
+Liberty                                                      cells
+============================================================ ==========================
+``asap7sc7p5t_{AO,OA,SIMPLE}_{LVT,RVT,SLVT}_TT_nldm_211120`` logic
+``asap7sc7p5t_INVBUF_{LVT,RVT,SLVT}_TT_nldm_220122``         inverters and buffers
+``asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_TT_nldm_220123``            flip-flops and clock gates
+``fakeram7_64x256``, ``fakeram7_256x32``                     RAMs, typical view only
+============================================================ ==========================
+
+The standard-cell power is the sum of the groups Sequential, Combinational
+and Clock of ``report_power``. The Macro group, the 22 RAMs, is left out of
+the ratio and reported beside it. The Pad group is empty.
+
+================ ==================================================================
+check            fails when
+================ ==================================================================
+bench            a run on the netlist does not end with ``BENCH PASS``, prints no
+                 window, or a dump run prints an ``ERROR`` line or ends early
+activity         the two dumps of a window differ in structure or their difference
+                 does not cover the window
+annotation       fewer than 95% of the pins are annotated from the SAIF in either
+                 window
+power            the SPEF reader gives a warning, or a group line of ``report_power``
+                 is missing
+ratio            the idle standard-cell power exceeds 15% of the full-load figure
+================ ==================================================================
+
+A pass ends with ``IDLE POWER PASS`` and both figures, a failure with ``IDLE
+POWER FAIL`` and its reason. The check also fails when a tool or file is
+missing, on a Verilator or OpenROAD error, and on a time-out (3,600 s for
+the build and each dump run, 1,800 s for each full run and each power
+session).
+
+Bad inputs
+~~~~~~~~~~
+
+``make gate-level-selftest`` also runs ``scripts/idle_power_selftest.sh``,
+which reuses the activity of the last ``make idle-power`` and passes only
+when the check fails on each of these inputs with its ratio.
+
+============== ================================================ ================
+input          made by                                          expected failure
+============== ================================================ ================
+busy idle      the workload window's SAIF given as idle          ratio 100%
+stopped clock  the workload window's SAIF with every toggle      ratio above 15%
+               count set to 0 (``idle_power_saif.py stopped``)
+============== ================================================ ================
+
+Results
+~~~~~~~
+
+The check has been run on netlists written from the back end's databases
+before the final views, which have not been checked yet. The figures are
+standard-cell power and are development estimates, because the parasitics
+are missing or estimated and the netlist is not the one that is signed off.
+
+====================== ============== ========= ========= ====== ===========
+netlist                parasitics     idle      full load ratio  run time
+====================== ============== ========= ========= ====== ===========
+``stitch.odb``         none           2.992 mW  43.413 mW 6.89%  9 min 33 s
+``cts.odb``            none           2.418 mW  31.745 mW 7.62%  10 min 49 s
+``route_global.odb``   global route   2.686 mW  39.695 mW 6.77%  12 min 23 s
+                       estimate
+``route_global.odb``,  global route   2.685 mW  39.569 mW 6.79%  12 min 44 s
+later run              estimate
+====================== ============== ========= ========= ====== ===========
+
+Every pin was annotated from the SAIF in each window (373,513 pins on the
+global route netlist of the later run). On that netlist the idle figure is
+1.650 mW in the Clock group, 0.937 mW in the Sequential group and 0.098 mW
+in the Combinational group, so the clock tree up to the gates and the
+ungated registers take most of it. The RAMs' typical-only Liberty gives them
+an estimated 2.836 mW in idle and 50.300 mW at full load, which is left out
+of the ratio. The Verilator build took 502 s with a peak of 2.7 GB, and the
+workload dump 89 s.
+
+On the bad inputs, with the activity of the ``stitch.odb`` run, the check
+ended with ``IDLE POWER FAIL: idle standard-cell power 43.413 mW is 100.00%
+of full load 43.413 mW (limit 15%)`` for busy idle and with ``IDLE POWER
+FAIL: idle standard-cell power 2.992 mW is 108.55% of full load 2.757 mW
+(limit 15%)`` for the stopped clock.
+
+Limits
+~~~~~~
+
+The simulation has no delays, so glitches are not counted, as in the
+sign-off power check. The figures are at the typical corner. Leakage at SS
+is about seven times that at TT, so at the slow corner the idle figure, in
+which leakage has a larger share, would stand higher against full load. The
+RAMs' power is left out, and their Liberty is a typical estimate. The
+window edges are taken in whole nanoseconds as the bench prints them.

@@ -1,0 +1,76 @@
+source [file dirname [info script]]/../tech/kit.tcl
+set_thread_count 2
+set build $project/build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build $::env(FLOW_BUILD)
+}
+set stage $::env(ENDPOINT_STAGE)
+set output [file normalize $::env(ENDPOINT_OUTPUT)]
+file mkdir [file dirname $output]
+
+proc require {path} {
+    if {![file exists $path]} {
+        error "no $path"
+    }
+    return $path
+}
+
+# global route: the route stage's own session, both corners, with its
+# exception on the scan inputs and global-route parasitics from the guides
+# that the database keeps
+if {$stage eq "global"} {
+    if {[info exists ::env(SIGNOFF_MODE)]} {
+        error "SIGNOFF_MODE is set, the route stage reads the SDC without it"
+    }
+    read_db [require $build/route_global.odb]
+    kit_read_libraries
+    set ::clock_tree_built 1
+    read_sdc $project/constraints/galley_me_func.sdc
+    kit_restrict
+    set_propagated_clock [all_clocks]
+    set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+    estimate_parasitics -global_routing
+    set scene [list -scenes slow]
+} elseif {$stage eq "final"} {
+    # sign-off's view: the slow corner alone, extracted parasitics, scan_en
+    # held low by the SDC under SIGNOFF_MODE
+    if {![info exists ::env(SIGNOFF_MODE)]} {
+        error "SIGNOFF_MODE is not set"
+    }
+    read_db [require $build/final.odb]
+    foreach lib [concat $kit(lib,slow) $kit(macro_lib)] {
+        read_liberty $lib
+    }
+    read_spef [require $build/final.spef]
+    set ::clock_tree_built 1
+    read_sdc $project/constraints/galley_me_func.sdc
+    set_propagated_clock [all_clocks]
+
+    # the SDC's port loads come after the first read, so the parasitics are
+    # read again to time them
+    read_spef $build/final.spef
+    set scene {}
+} else {
+    error "ENDPOINT_STAGE is global or final, not $stage"
+}
+
+# worst setup slack of every endpoint
+# an endpoint can head paths in more than one group, so the worst is kept
+set paths [sta::find_timing_paths -path_delay max {*}$scene -group_path_count 1000000 \
+    -endpoint_path_count 1 -sort_by_slack]
+set worst {}
+foreach path $paths {
+    set pin [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+    }
+}
+set channel [open $output.tmp w]
+dict for {pin slack} $worst {
+    puts $channel [format "%.3f\t%s" $slack $pin]
+}
+close $channel
+file rename -force $output.tmp $output
+puts [format "endpoints: %s WNS %.1f ps over %d endpoints" $stage \
+    [tcl::mathfunc::min {*}[dict values $worst]] [dict size $worst]]
