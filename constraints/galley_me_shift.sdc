@@ -36,10 +36,14 @@ set cfg [at_mean_arrival cfg_clk]
 
 # streams and scan, core_clk
 # chain 15 holds the cfg_clk flops, so its two ports go with cfg_clk below.
-set core_in [get_ports {luma_a_valid luma_a_data[*] luma_b_valid luma_b_data[*] tvec_valid tvec_data[*] mv_ready scan_en scan_in[*]}]
-set core_in [remove_from_collection $core_in [get_ports {scan_in[15]}]]
-set core_out [get_ports {luma_a_ready luma_b_ready tvec_ready mv_valid mv_data[*] scan_out[*]}]
-set core_out [remove_from_collection $core_out [get_ports {scan_out[15]}]]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_in [get_ports [concat {luma_a_valid luma_a_data[*] luma_b_valid luma_b_data[*] tvec_valid tvec_data[*] mv_ready scan_en} $core_scan_in]]
+set core_out [get_ports [concat {luma_a_ready luma_b_ready tvec_ready mv_valid mv_data[*]} $core_scan_out]]
 set_input_delay {*}$core -max 5000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 5000 $core_out

@@ -104,7 +104,8 @@ Register master
    An access raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
    ``cfg_wdata`` at an edge of ``cfg_clk``, holds them until ``cfg_ack`` is
    seen high, takes ``cfg_rdata`` at that edge, then lowers ``cfg_req`` and
-   waits for ``cfg_ack`` to fall. A reset of the register port drops the
+   waits for ``cfg_ack`` to fall. A run can keep the request high for a few
+   more edges after the acknowledge. A reset of the register port drops the
    request at the next edge unless the run asks for it to be held.
 
 Checks in every run
@@ -138,6 +139,7 @@ registers change.
 - ``cfg_rdata`` is zero while ``cfg_ack`` is low and on the acknowledge of a
   write, ``cfg_ack`` rises only for a raised request and falls only after the
   request has fallen.
+- ``cfg_rdata`` does not change while ``cfg_ack`` stays high.
 - A marked beat passes on an input only once each of the three inputs has
   presented the marked beat of that frame, since a marked beat must wait at
   its port until the frame begins.
@@ -187,11 +189,14 @@ run            stimulus and checks beyond those of every run
                temporal vectors half-way into a frame, clears the enable while
                that frame waits for them, and resets the core from idle, with
                the temporal-vector input still inside the frame when the reset
-               ends. The fourth holds back the last temporal-vector beat of a
-               frame and resets the core once the luma inputs have passed the
-               first strip of the last block row. After the second and the
-               fourth reset the next frame must be the one after the
-               disturbed frame.
+               ends. This reset falls just after a read of FRAME_SIZE is
+               acknowledged, while the register master still holds the
+               request for four more ``cfg_clk`` edges, and the read data must
+               keep the configured size until ``cfg_ack`` falls. The fourth
+               holds back the last temporal-vector beat of a frame and resets
+               the core once the luma inputs have passed the first strip of
+               the last block row. After the second and the fourth reset the
+               next frame must be the one after the disturbed frame.
 ``cfg_reset``  A register port reset with a write in flight, in mid-frame. The
                frame in progress must complete unchanged. A read is raised in
                the first ``cfg_clk`` cycle after the reset ends, and every

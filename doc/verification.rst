@@ -126,8 +126,10 @@ run                purpose
                    after it ends. Unmarked beats are held at every input
                    through the reset, and two more resets fall in the last
                    block row, one before and one after the temporal vectors of
-                   the frame are complete. The frame after each reset is
-                   checked in full.
+                   the frame are complete. Another reset falls from idle
+                   while a register read is acknowledged, and the read data
+                   must hold until the acknowledge falls. The frame after each
+                   reset is checked in full.
 ``cfg_reset``      register port reset alone in mid-traffic, access in the
                    first cycle after it ends
 ``enable``         enable cleared in mid-frame and set again while unmarked
@@ -142,3 +144,65 @@ run                purpose
 Every run follows the results by their frame marks, as the interpolator does,
 so a result that arrives out of place after a reset or a new enable fails the
 run.
+
+Mutants
+-------
+
+A mutant that survives the mutant check of the sign-off command is answered
+with a test wherever its change can reach a port. The survivors below, from
+the default draw, change nothing that the ports can show, so no test can catch
+them.
+
+Lost reset of ``bank_ce`` of bank A6 (``bank_cluster``, cluster 2)
+   The chip enable keeps its value through a core reset. The write enable is
+   still reset, so the bank can only make reads during the reset, and the read
+   data is never taken before the bank is accessed again.
+
+``merge_first`` of bank B7 inverted (``bank_cluster``, cluster 3)
+   The inversion also reaches the hold path of the register, so it toggles on
+   every edge without a load. It is loaded in the cycle that issues the merge
+   read and toggles once, in the read cycle, before the capture uses it, so the
+   capture still sees the loaded value.
+
+Reset value of ``cmd_valid`` set to 1 (``candidate_generator``)
+   The command bus is valid while no frame runs, but every unit that takes a
+   command is held clear until the frame begins. Only the command in the first
+   cycle of a frame is acted on. The slot counter is zero while no frame
+   runs, so it is a reference load of the first half, which the first block
+   repeats before any candidate uses the rows.
+
+``forward_half`` loaded while the last winner is a forward one (``stream_output``)
+   The register is loaded in every cycle while the last winner is a forward
+   one, not only in the cycle in which it arrives. The winner registers change
+   only when a winner arrives, so every extra load writes the same value, and
+   the forward winner of each block arrives before its backward winner.
+
+``waiting_read_address`` of bank A5 loaded without an entry (``bank_cluster``, cluster 1)
+   The register takes the read address on the write bus in every cycle except
+   the one in which its own entry arrives, so it holds the address of the row
+   before the entry and then of the rows after it. For a row ``w`` of bank 5,
+   rows ``w-1`` to ``w+2`` lie in the same word row and slot and carry the same
+   read address. The merge read is issued within two cycles of the entry,
+   because the candidate reads keep a bank busy for at most two cycles in a row
+   and the earlier merge of the bank has finished by then, so the read address
+   is always right.
+
+Condition ``idle_hold != 0`` inverted (``sequencer``)
+   After the block goes idle the clock gates open on every other edge instead
+   of on three edges, and keep doing so while the block is idle. The gated
+   units see ``frame_running`` low on the first edge and inputs that do not
+   change while idle, so they reach the same state. Only the clock activity
+   in idle differs.
+
+``advanced_q`` stuck at 0 (``gradient_unit``, frame A)
+   In the cycle after the last beat of a strip the unit compares the old strip
+   count with the limit, so it can take beat 0 of the next strip one cycle
+   before the ring allows it. Beats 0 and 1 of a strip are apron rows that only
+   fill the line buffer and write no word. Only the cycle in which
+   ``luma_a_ready`` rises changes, and the interface leaves that free.
+
+``waiting`` of bank A1 not cleared when the frame stops (``bank_cluster``, cluster 1)
+   The clock gates stay open for three edges after the block goes idle. On the
+   second of them the merge sequence is idle and no command is on the bus, so a
+   waiting entry is issued as a read, which clears the flag. The next frame
+   therefore starts with an empty queue, as it does without the mutant.

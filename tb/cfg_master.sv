@@ -12,15 +12,18 @@ module cfg_master (
   input  logic [31:0] rdata
 );
 
-  int      accesses = 0;
-  int      errors = 0;
-  realtime ack_time = 0;
-  logic    last_req = 1'b0;
-  logic    last_ack = 1'b0;
+  int          accesses = 0;
+  int          errors = 0;
+  int          hold_after_ack = 0;
+  realtime     ack_time = 0;
+  logic        last_req = 1'b0;
+  logic        last_ack = 1'b0;
+  logic [31:0] last_rdata = '0;
 
   // Raises the request at the next edge once the acknowledge is low. A reset of
   // the port abandons the access and drops the request, as a requester that
-  // shares the reset would, unless the request is to be held through it.
+  // shares the reset would, unless the request is to be held through it. The
+  // request stays high for hold_after_ack more edges once the acknowledge is seen.
   task automatic access(input logic is_write, input logic [15:0] address, input logic [31:0] value,
                         input logic hold_through_reset, output logic [31:0] result,
                         output logic completed);
@@ -45,6 +48,8 @@ module cfg_master (
     end
     ack_time = $realtime;
     result = rdata;
+    repeat (hold_after_ack)
+      @(posedge clk);
     req <= 1'b0;
 
     do begin
@@ -66,6 +71,10 @@ module cfg_master (
         errors++;
         $display("ERROR: cfg_rdata %h on the acknowledge of a write", rdata);
       end
+      if (ack && last_ack && rdata !== last_rdata) begin
+        errors++;
+        $display("ERROR: cfg_rdata changed from %h to %h while cfg_ack stayed high", last_rdata, rdata);
+      end
       if (ack && !last_ack && !last_req) begin
         errors++;
         $display("ERROR: cfg_ack rose without a request");
@@ -81,6 +90,7 @@ module cfg_master (
     end
     last_req <= req;
     last_ack <= ack;
+    last_rdata <= rdata;
   end
 
 endmodule

@@ -89,6 +89,7 @@ module galley_me_tb;
   logic    expect_idle = 1'b1;
   logic    expect_quiet = 1'b0;
   logic    pending_done = 1'b0;
+  logic [31:0] pending_value = '0;
   logic    sink_hold = 1'b0;
   int      tvec_stop = 32'h7FFFFFFF;
   int      errors = 0;
@@ -762,7 +763,24 @@ module galley_me_tb;
     wait_core(300);
     set_enable(1'b0);
     wait_core(50);
+
+    // The reset falls while a read of FRAME_SIZE is acknowledged and its
+    // request is still held, so the read data must not follow the reset.
+    pending_done = 1'b0;
+    u_cfg.hold_after_ack = 4;
+    fork
+      begin
+        reg_read(FRAME_SIZE, pending_value);
+        pending_done = 1'b1;
+      end
+    join_none
+    wait (cfg_ack);
     pulse_core_reset(20);
+    wait (pending_done);
+    u_cfg.hold_after_ack = 0;
+    if (pending_value !== frame_size_word())
+      fail($sformatf("FRAME_SIZE read across the core reset returned %h, expected %h",
+                     pending_value, frame_size_word()));
     tvec_stop = 32'h7FFFFFFF;
     check_reset_values("register after the core reset from idle");
     configure();
