@@ -240,11 +240,10 @@ no layout and are allowed empty. The step also draws
 Status
 ------
 
-The stages up to global routing have been run on the placement at 62%
-utilization (runs C01 to R02) and at 52% (C03 and R03). At 52% the route
-stage stopped at its gate, with hold 0.3 ps short of the floor. Detailed
-routing, the final views and the stream of a routed database have not been
-run: pin access also fails on ``rd_out[0]`` of the rotated A macros (runs
-R02 and R03), which the floorplan must resolve. ``flow/final.tcl`` has been
-run only as far as extraction on an unrouted database, and ``flow/stream.py``
-only on the DEF of a placed one.
+The stages up to global routing have been run on the final floorplan with
+the frozen RTL (runs P04, C05 and R05b), where global routing has no overflow
+and the repair at global route leaves setup at +79.3 ps and hold at -3.0 ps.
+The first detailed route, in the global-route session, was stopped at 47 GB
+in its second iteration. In its own session the router needed 40 GB, and its
+first iteration took 38 minutes and ended with 35,624 violations. The final
+views and the stream of a routed database have not yet been produced.

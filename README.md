@@ -50,7 +50,7 @@ flow's own, with placement or global-route parasitics, not sign-off's.
 | SLVT share of cells | at most 28% | 4.8% (5,154 of 107,311) | R05b |
 | starting utilization | 52% | 52.00% | P04 |
 | static IR drop per rail | at most 3% | not run (needs the routed database) | |
-| idle standard-cell power | at most 15% of full load | 6.8% (2.69 of 39.6 mW), estimate on the global-route netlist | R05b, `make idle-power` |
+| idle standard-cell power | at most 15% of full load | 6.8% (2.69 of 39.6 mW), an estimate from global-route parasitics at the typical corner | `make idle-power` on a global-route netlist, development run |
 | pre-route RC against OpenRCX, M2-M7 | within 5% | not run on the routed block | |
 | 1,000 worst endpoints after global route | 95% within 40 ps | not run against sign-off | |
 | stage slack less margin against signed-off WNS | within 25 ps | not run against sign-off | |
