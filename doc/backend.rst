@@ -240,10 +240,11 @@ no layout and are allowed empty. The step also draws
 Status
 ------
 
-The stages up to global routing have been run on the final floorplan with
-the frozen RTL (runs P04, C05 and R05b), where global routing has no overflow
-and the repair at global route leaves setup at +79.3 ps and hold at -3.0 ps.
-The first detailed route, in the global-route session, was stopped at 47 GB
-in its second iteration. In its own session the router needed 40 GB, and its
-first iteration took 38 minutes and ended with 35,624 violations. The final
-views and the stream of a routed database have not yet been produced.
+Every stage has been run on the final floorplan with the frozen RTL (runs
+P04, C05, R05b and R06). Global routing has no overflow, and the repair at
+global route leaves setup at +79.3 ps and hold at -3.0 ps. Detailed routing
+converged to no violation in 2 hours 11 minutes at a peak of 41.3 GB. The
+first full sign-off run (S01) leaves hold at -15.5 ps on one scan path at
+the fast corner, slew over 320 ps on up to 34 pins, and the static drop on
+VSS at 3.007%. The ECO stage that would repair them on the routed database
+has not been written yet.

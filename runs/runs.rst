@@ -26,6 +26,8 @@ R05a      global route   +2.6     0      -2.6     0         -     -
 P04       placement      +156.6   0      -        -         -     41,277 (54%)
 C05       tree, repair   +53.8    0      -3.7     -         -     43,109 (57%)
 R05b      global route   +79.3    0      -3.0     0         -     -
+R06       detailed route -        -      -        -         0     43,229 (57%)
+S01       sign-off       met      0      -15.5    -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -35,4 +37,6 @@ RAMs of the north and south rows on both outlines (record R02), which no
 placement of a rotated RAM cures (R04). From P03 on the RTL is frozen, the
 outline is sized from its synthesis, and the row RAMs stand upright: P03 to
 R05a with a 10 um channel for each row pair, P04 to R05b with 30 um (record
-R05). Global-route figures are after the repair at global route.
+R05). Global-route figures are after the repair at global route. R06 is the
+detailed route of R05b, and S01 the first full sign-off run on its final
+views, with extracted parasitics; its DRC column is the router's count.

@@ -8,18 +8,22 @@ blocks a second against the 15.55 M that 3840x2160 at 120 Hz needs. The block
 is implemented flat on ASAP7 with 16 window SRAMs in a ring around the
 datapath and 6 vector SRAMs.
 
-![Layout after global route](runs/route_global_layout.png)
+![Routed layout](runs/final_layout.png)
 
-The picture is the database after global route and its repair, run R05b
-(`runs/r05_pair_channel.rst`), at commit `78c97af`.
+The picture is the final database, routed and filled, of run R06
+(`runs/r06_detailed_route.rst`). The flow files that made it are those of
+commit `78c97af`.
 
-**The block is not signed off.** The frozen RTL has been taken through
-placement, scan stitching, the clock tree and global route on its final
-floorplan (run R05b: no overflow, setup +79.3 ps and hold -3.0 ps at the
-flow's own estimate). Detailed routing is running in the flow's own session;
-its first iteration ended with 35,624 violations and 40 GB of memory. No
-routed GDS and no full `signoff` run exist yet, so `signoff/pending` has not
-been written.
+**The block is not signed off.** The frozen RTL has been taken through the
+whole flow to GDS on its final floorplan: detailed routing converged to no
+violation (run R06), and a full `signoff run` was started on the routed
+database (run S01, `runs/s01_first_signoff.rst`). It had not finished when
+this landed: the routing check (the router's rules read afresh, tile by tile), clocks, sdc,
+constrained, exceptions, goals and record were still running, so it has no
+verdict line yet. Every miss found so far
+stands in `signoff/pending` with its figure: hold at the fast corner (-15.5
+ps on one scan path, 6 endpoints), slew on up to 34 pins (386 ps against
+320), and the static drop on VSS (3.007% against 3%).
 
 ## RTL freeze and outline
 
@@ -37,29 +41,33 @@ section Outline):
 
 ## Targets
 
-Figures come from commit `78c97af` and the runs named. Flow figures are the
-flow's own, with placement or global-route parasitics, not sign-off's.
+Figures come from the flow files of commit `78c97af`, the full sign-off run
+S01 on its routed database, and the project's own checks on the same final
+views (`doc/checks.rst`).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | block interval within a row | at most 48 cycles | 48.000 | bench `workload` |
 | cycles a block over whole rows | at most 51.4 | 48.65 | bench `workload` |
-| setup, `func`, slow corner | met | +79.3 ps after repair at global route | R05b |
-| hold, fast corner | met | -3.0 ps after repair at global route | R05b |
-| setup and hold, `shift` | met | not timed yet | |
-| SLVT share of cells | at most 28% | 4.8% (5,154 of 107,311) | R05b |
-| starting utilization | 52% | 52.00% | P04 |
-| static IR drop per rail | at most 3% | not run (needs the routed database) | |
-| idle standard-cell power | at most 15% of full load | 6.8% (2.69 of 39.6 mW), an estimate from global-route parasitics at the typical corner | `make idle-power` on a global-route netlist, development run |
-| pre-route RC against OpenRCX, M2-M7 | within 5% | not run on the routed block | |
-| 1,000 worst endpoints after global route | 95% within 40 ps | not run against sign-off | |
-| stage slack less margin against signed-off WNS | within 25 ps | not run against sign-off | |
+| setup, `func` and `shift`, every corner | met | met (worst functional +80.4 ps at SS by the endpoint check's own STA) | S01 `slack` |
+| hold, every corner | met | -15.5 ps at FF, -9.3 ps at SS, on `u_mv_output.entry[0][1]/SI` (6 endpoints) | S01 `slack` |
+| slew | Liberty's 320 ps | 386 ps at SS on 19 pins, 34 pins at FF | S01 `electrical` |
+| static IR drop per rail | at most 3% | VDD within, VSS 3.007% (21 mV) | S01 `ir` |
+| DRC, LVS | clean | clean | S01 `drc`, `lvs` |
+| SLVT share of cells | at most 28% | 4.8% (5,154 of 107,311) | `make physical-check-vt` |
+| starting utilization | 52% | 52.00% | `make physical-check-outline` |
+| clock skew at port registers | within the setup uncertainty | worst 35.8 ps (`tvec`, bar 37); `core_clk` registers 484 to 604 ps at SS | `make physical-check-port-clocks` |
+| idle standard-cell power | at most 15% of full load | check fails to build on the final netlist (see below); 6.8% on a global-route netlist, estimate | `make idle-power` |
+| pre-route RC against OpenRCX, M2-M7 | within 5% | fails: R +55% on M2, C -13% to -50% on every layer | `make physical-check-rc` |
+| 1,000 worst endpoints after global route | 95% within 40 ps | 90.7% (median 19.9 ps) | `make physical-check-endpoints` |
+| stage slack less margin against signed-off WNS | within 25 ps | fails: global route 74.3 ps against 80.4 (within), clock tree 43.8 ps (36.6 off), placement's logged figure counts the `scan_en` paths | `make physical-check-stages` |
+| scan shift through every chain | every chain | 16 chains, 19,422 flops, pass | `make scan-shift` |
 | cells at synthesis | about 50,000, ceiling 100,000 | 93,466 | P04 |
 
 The cell count is nearly twice the plan's. LANES is at its smallest accepted
 value, 32, so the count was not brought nearer 50,000
-(`doc/microarchitecture.rst`, section Size). The idle-power figure rests on
-global-route parasitics and on typical-only RAM views, so it is an estimate.
+(`doc/microarchitecture.rst`, section Size). Power figures rest on the RAMs'
+typical-only views and are estimates.
 
 ## What is closed and what is open
 
@@ -68,30 +76,34 @@ run for every finding (R1 to R27), the bit-exact model and its cases, the
 full RTL (32 lanes), the testbench with all twelve runs passing, coverage
 (100% of lines and branches) and mutants at the sign-off bars (27 of 30, 16
 of 20, the survivors each shown invisible at the ports in
-`doc/verification.rst`), the four-state reset check, the constraints of both modes, the
-technology set-up, and the flow through global route on the final
-floorplan. On the global-route database `signoff` passes size, gatesim,
-equiv and rtl (on the 10 um-channel variant, R05a), and placement, macros,
-structure and crossings (R05b).
+`doc/verification.rst`), the four-state reset check, the constraints of both
+modes, and the flow to GDS. In S01 `signoff` passes design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, power, drc, lvs, corners and parasitics.
 
 Open:
 
-- Detailed routing, the GDS and the full `signoff` run with its pending list.
-  The router needs about 40 GB on eight threads, so nothing else of size can
-  run beside it on this 48 GB machine.
-- The project's own checks have run only on earlier databases: scan shift
-  (passed on the stitched, clock-tree and global-route netlists), idle power
-  (as above), SLVT share (passed). Port-clock insertion read 620 ps at the
-  `mv` registers against a bar of 588 ps on a stand-in with estimated
-  parasitics, and the stage-margin check fails on the placement stage,
-  whose log line counts the `scan_en` paths that sign-off holds constant.
-  The RC check, tried on a small example, found the platform's resistance
-  table up to 60% above OpenRCX on M2, so it is expected to fail.
+- Hold, slew and the VSS drop (`signoff/pending`). The next step is a
+  scripted ECO stage on the routed database: hold delay cells and
+  `repair_design` against the extracted parasitics, incremental routing.
+  The VSS drop needs more M5 straps over the west column's RAMs or feed
+  points nearer them.
+- The platform's RC table misses OpenRCX by far more than 5%, so every
+  estimate before extraction is off. The flow should take per-layer values
+  from extraction of this design (`doc/checks.rst`, section RC table).
+  That is also the likely reason for the endpoint correlation of 90.7%.
+- The idle-power check does not build on the final netlist: Verilator 5.046
+  stops with an internal error (V3Localize) on the bench's forked register
+  read that the read-data check added, and crashes with `-fno-localize`. Its
+  last figure, 6.8%, is from a global-route netlist with the earlier bench.
 - Placement leaves `scan_en` on a chain of about 46 `BUFx16f` buffers built
-  for slew (run R05).
+  for slew, and its log's WNS counts those paths, which sign-off holds
+  constant (run R05).
 - The clock tree has 215 ps of skew at the slow corner, mostly delay chains
-  that balance ungated against gated branches; scan chains ordered by clock
-  gate halved the hold repair (run C04).
+  that balance ungated against gated branches; chains ordered by clock gate
+  halved the hold repair (run C04).
+- Detailed routing needs 41 GB and 2 hours 11 minutes on eight threads, so
+  nothing else of size can run beside it on a 48 GB machine.
 - Clearing the enable in the exact cycle in which a frame begins (R18) is
   specified but not covered by a committed run.
 
