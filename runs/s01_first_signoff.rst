@@ -26,10 +26,13 @@ slack                   fail     hold only, 30 of 36 items pass
 electrical              fail     slew, 7 of 13 items pass
 antenna                 n/a      the kit has no antenna rules
 frozen, rebuilt         n/a      nothing named
-routing                 running  markers in tile 17 being re-examined
-clocks, sdc             running
-constrained, exceptions running
-goals, record, levels   running
+routing                 pass     markers at tile edges left out
+sdc, exceptions         pass
+constrained             fail     scan_in[15] to a cfg_clk scan input unbounded
+clocks                  fail     clock slew 79.0 ps (60) on 4 pins at TT
+goals                   pass     slot and block cycles
+record                  n/a      figures written to ``runs/signoff.csv``
+levels, faults          n/a      nothing named
 ======================= ======== ===========================================
 
 The hold misses are one scan path and a few neighbours::
@@ -57,9 +60,21 @@ stage on the routed database (delay cells on the failing scan inputs and
 ``repair_design`` against the extracted parasitics, then incremental
 routing), which has not been written yet.
 
-The run was still in its routing, timing-audit and project checks 70
-minutes in, when this record was written, so it has no verdict line. The
-routing check had found spacing and end-of-line markers on M3 in tile 17
-(``Corner Spacing``, ``Metal Spacing``, ``Lef58EolKeepOut``) and was
-re-examining it in smaller tiles, which it does to leave out the false
-markers at tile edges. The router itself had ended with no violation.
+The run took 77 minutes and ended::
+
+   SIGNOFF FAIL galley_me (not signed off): 23 passed; failed: ir, slack, clocks, electrical, constrained
+
+Two more misses came from the timing audit. The sign-off-only SDC takes
+``scan_in[15]`` out of ``func`` timing, which leaves that crossing without a
+bound::
+
+   fail crossings/func: core_clk to cfg_clk: no bound on the paths to u_config_port.u_acknowledge_sync.first$_DFF_P_/SI
+
+and four clock pins on one leaf see a slow edge at the typical corner::
+
+   fail slew/func/TT: 79.041 ps (at most 60), u_writer_a.write_first$_DFFE_PP_/CLK; 4 of 19422 pins over
+
+The setup slack is +80.4 ps, full-load power 159.75 mW (RAMs included, with
+their typical-only views, so an estimate), and the routed wire 1,137,400
+um. The routing check re-read the router's rules tile by tile and passed,
+and the markers it had first reported in tile 17 are not in its verdict.

@@ -16,14 +16,16 @@ commit `78c97af`.
 
 **The block is not signed off.** The frozen RTL has been taken through the
 whole flow to GDS on its final floorplan: detailed routing converged to no
-violation (run R06), and a full `signoff run` was started on the routed
-database (run S01, `runs/s01_first_signoff.rst`). It had not finished when
-this landed: the routing check (the router's rules read afresh, tile by tile), clocks, sdc,
-constrained, exceptions, goals and record were still running, so it has no
-verdict line yet. Every miss found so far
-stands in `signoff/pending` with its figure: hold at the fast corner (-15.5
-ps on one scan path, 6 endpoints), slew on up to 34 pins (386 ps against
-320), and the static drop on VSS (3.007% against 3%).
+violation (run R06), and a full `signoff run` was made on the routed
+database (run S01, `runs/s01_first_signoff.rst`), which ended:
+
+    SIGNOFF FAIL galley_me (not signed off): 23 passed; failed: ir, slack, clocks, electrical, constrained
+
+Every miss stands in `signoff/pending` with its figure: hold at the fast
+corner (-15.5 ps on one scan path, 6 endpoints), slew on up to 34 pins (386
+ps against 320), clock slew on 4 pins at the typical corner (79 ps against
+60), the static drop on VSS (3.007% against 3%), and the unbounded path from
+`scan_in[15]` into chain 15 in `func`. DRC, LVS and the routing check pass.
 
 ## RTL freeze and outline
 
@@ -49,11 +51,13 @@ views (`doc/checks.rst`).
 |---|---|---|---|
 | block interval within a row | at most 48 cycles | 48.000 | bench `workload` |
 | cycles a block over whole rows | at most 51.4 | 48.65 | bench `workload` |
-| setup, `func` and `shift`, every corner | met | met (worst functional +80.4 ps at SS by the endpoint check's own STA) | S01 `slack` |
+| setup, `func` and `shift`, every corner | met | met, +80.4 ps | S01 `slack` |
 | hold, every corner | met | -15.5 ps at FF, -9.3 ps at SS, on `u_mv_output.entry[0][1]/SI` (6 endpoints) | S01 `slack` |
 | slew | Liberty's 320 ps | 386 ps at SS on 19 pins, 34 pins at FF | S01 `electrical` |
 | static IR drop per rail | at most 3% | VDD within, VSS 3.007% (21 mV) | S01 `ir` |
-| DRC, LVS | clean | clean | S01 `drc`, `lvs` |
+| DRC, LVS, routing | clean | clean | S01 `drc`, `lvs`, `routing` |
+| clock slew | 60 ps | 79.0 ps at TT on 4 of 19,422 pins | S01 `clocks` |
+| full-load power | recorded | 159.75 mW, RAMs included (estimate) | S01 `power` |
 | SLVT share of cells | at most 28% | 4.8% (5,154 of 107,311) | `make physical-check-vt` |
 | starting utilization | 52% | 52.00% | `make physical-check-outline` |
 | clock skew at port registers | within the setup uncertainty | worst 35.8 ps (`tvec`, bar 37); `core_clk` registers 484 to 604 ps at SS | `make physical-check-port-clocks` |
@@ -79,13 +83,16 @@ of 20, the survivors each shown invisible at the ports in
 `doc/verification.rst`), the four-state reset check, the constraints of both
 modes, and the flow to GDS. In S01 `signoff` passes design, bench,
 coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, power, drc, lvs, corners and parasitics.
+placement, macros, grid, power, drc, lvs, routing, corners, parasitics,
+sdc, exceptions and goals, and its figures are recorded in `runs/signoff.csv`.
 
 Open:
 
-- Hold, slew and the VSS drop (`signoff/pending`). The next step is a
-  scripted ECO stage on the routed database: hold delay cells and
-  `repair_design` against the extracted parasitics, incremental routing.
+- Hold, slew, clock slew, the VSS drop and the `scan_in[15]` crossing
+  (`signoff/pending`). The next step is a scripted ECO stage on the routed
+  database: hold delay cells, `repair_design` against the extracted
+  parasitics and incremental routing. Chain 15's ports must be timed on
+  `cfg_clk` in the functional SDC, which reruns the flow.
   The VSS drop needs more M5 straps over the west column's RAMs or feed
   points nearer them.
 - The platform's RC table misses OpenRCX by far more than 5%, so every
