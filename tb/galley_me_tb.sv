@@ -766,17 +766,16 @@ module galley_me_tb;
 
     // The reset falls while a read of FRAME_SIZE is acknowledged and its
     // request is still held, so the read data must not follow the reset.
-    pending_done = 1'b0;
+    // a plain join, because verilator 5.046 stops in V3Localize on the
+    // join_none form when the bench is built with the netlist
     u_cfg.hold_after_ack = 4;
     fork
+      reg_read(FRAME_SIZE, pending_value);
       begin
-        reg_read(FRAME_SIZE, pending_value);
-        pending_done = 1'b1;
+        wait (cfg_ack);
+        pulse_core_reset(20);
       end
-    join_none
-    wait (cfg_ack);
-    pulse_core_reset(20);
-    wait (pending_done);
+    join
     u_cfg.hold_after_ack = 0;
     if (pending_value !== frame_size_word())
       fail($sformatf("FRAME_SIZE read across the core reset returned %h, expected %h",
