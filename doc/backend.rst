@@ -13,14 +13,19 @@ stitch   ``flow/scan_stitch.tcl``  ``place.odb``        ``stitch.odb``,
 cts      ``flow/cts.tcl``          ``stitch.odb``       ``cts.odb``
 route    ``flow/route.tcl``        ``cts.odb``          ``route_global.odb``
 detail   ``flow/detail_route.tcl`` ``route_global.odb`` ``route.odb``
+eco      ``flow/eco_extract.tcl``, ``route.odb``        ``eco_route.spef``,
+         ``flow/eco.tcl``,                              ``eco_placed.odb``,
+         ``flow/eco_route.tcl``                         ``eco.odb``
 final    ``flow/final.tcl``,       ``route.odb``        ``final.odb``, ``final.def``,
          ``flow/stream.py``                             ``final.v``, ``final.spef``,
                                                         ``final.gds``
 ======== ========================= ==================== ==========================
 
 The stages are run by ``make stitch``, ``make cts``, ``make route``, ``make
-detail`` and ``make final`` (rules in ``flow/backend.mk``), each on eight
-pinned cores.
+detail``, ``make eco`` and ``make final`` (rules in ``flow/backend.mk``),
+each on eight pinned cores. The final stage still reads ``route.odb``, because
+the ECO stage has not yet given a routed database (section ECO on the routed
+database).
 Reports go to ``build/flow/reports`` and logs to ``build/flow/logs``.
 
 Scan chains
@@ -220,6 +225,73 @@ Fill
    offered, because the placer matches the flavour of a gap to its
    neighbours. No decap cell is placed.
 
+ECO on the routed database
+--------------------------
+
+The last misses of the routed database are repaired on it in place, by a
+stage of its own, so that the routed nets that need no change keep their
+wires. It runs in three sessions.
+
+1. ``flow/eco_extract.tcl`` extracts ``route.odb`` with the kit's rules into
+   ``eco_route.spef``. Extraction drops the router's patches, so the database
+   of this session is not written.
+2. ``flow/eco.tcl`` reads ``route.odb`` with that SPEF at the slow, typical
+   and fast corners, and the functional SDC after it. The typical corner is
+   loaded because the clock slew limit binds there. The fillers are removed
+   and the repairs below are made under incremental global routing. The
+   cells that the repairs left as they were are locked while the new and
+   resized cells are legalised. The wires of every net on a new or resized
+   cell are cleared, and the session writes ``eco_placed.odb`` with the new
+   guides.
+3. ``flow/eco_route.tcl`` clears the wires of every signal net and runs
+   ``pin_access`` and ``detailed_route`` without timing views, as the detail
+   stage does. The untouched nets keep their guides from the detail stage,
+   and the cleared nets have those of the incremental global route. The rows
+   are filled again and the session writes ``eco.odb``.
+
+=============== ==================================================================
+repair          what the stage does
+=============== ==================================================================
+supply mesh     M8 and M9 straps are widened in place from 1.6 to 2.0 um, for
+                the static drop on VSS
+slew            ``repair_design`` with 10% slew and capacitance margins against
+                the extracted parasitics
+clock leaves    a register whose clock pin reads over 58 ps at the slow corner
+                gets a ``BUFx16f`` of its own at the centroid of such pins on its
+                leaf
+hold            ``repair_timing -hold`` with a 10 ps margin and the delay cells
+                freed, at most 5% new cells
+=============== ==================================================================
+
+The supply mesh
+   On the routed database of run S01 the static drop on VSS read 3.007% at the
+   south-west RAMs, whose nearest VSS bumps stand about 50 um away. M8 and M9
+   carry no signal, so their straps can widen without touching the routing.
+   Both layers reach their maximum width of 2.0 um and keep 1.6 um between
+   the rails, against the 1.0 um that the wide-wire spacing rule asks for.
+   The vias under the straps stay where they are.
+
+Routing the ECO
+   The first two attempts kept the wires of the untouched nets and routed
+   only the cleared ones. Both stopped in the router's third iteration with
+   DRT-1231 (a pin without an access point) on a pin of an untouched net that
+   the router had ripped up beside a violation (run E01), after about 75
+   minutes each. About 300 spacing violations on M1 and 600 on M2 stayed
+   through every iteration, which the router could clear only by moving the
+   untouched nets' wires near the new cells. The stage therefore routes
+   every net again from its guides, which the detail stage took 2 hours 11
+   minutes to do.
+
+The clock leaves
+   The clock slew limit of 60 ps at the typical corner applies at the
+   registers' clock pins. A register that placement put far from the rest of
+   its leaf sees the leaf's slew at the end of a long wire (79 ps on
+   ``u_writer_a.write_first`` in run S01, against about 30 ps at its
+   neighbours). The slow corner reads about 7% more than the typical one, so
+   the stage's bar of 58 ps at slow keeps a margin. The new buffer adds a
+   little insertion delay to those registers alone, which the hold repair
+   that follows sees.
+
 Final views
 -----------
 
@@ -240,11 +312,13 @@ no layout and are allowed empty. The step also draws
 Status
 ------
 
-Every stage has been run on the final floorplan with the frozen RTL (runs
-P04, C05, R05b and R06). Global routing has no overflow, and the repair at
-global route leaves setup at +79.3 ps and hold at -3.0 ps. Detailed routing
-converged to no violation in 2 hours 11 minutes at a peak of 41.3 GB. The
-first full sign-off run (S01) leaves hold at -15.5 ps on one scan path at
-the fast corner, slew over 320 ps on up to 34 pins, and the static drop on
-VSS at 3.007%. The ECO stage that would repair them on the routed database
-has not been written yet.
+Every stage up to the final views has been run on the final floorplan with
+the frozen RTL (runs P04, C05, R05b and R06). Global routing has no
+overflow, and the repair at global route leaves setup at +79.3 ps and hold
+at -3.0 ps. Detailed routing converged to no violation in 2 hours 11 minutes
+at a peak of 41.3 GB. The first full sign-off run (S01) leaves hold at
+-15.5 ps on one scan path at the fast corner, slew over 320 ps on up to 34
+pins, clock slew over 60 ps on 4 pins and the static drop on VSS at 3.007%.
+The ECO stage repairs all of them in its timing session by its own figures
+(run E01), but its routing has not yet finished, so the final views are
+still those of ``route.odb``.

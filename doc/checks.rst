@@ -714,10 +714,21 @@ stopped clock  the workload window's SAIF with every toggle      ratio above 15%
 Results
 ~~~~~~~
 
-The check has been run on netlists written from the back end's databases
-before the final views, which have not been checked yet. The figures are
-standard-cell power and are development estimates, because the parasitics
-are missing or estimated and the netlist is not the one that is signed off.
+On the final netlist and extraction of run S01 the check passes, at commit
+``05d6684``. The bench took 487 s to build and the whole check 15 minutes
+on four cores.
+
+.. code-block:: text
+
+   idle     standard cells    2.643 mW (sequential 0.937, combinational 0.098, clock 1.608), macros 2.836 mW, 373513 of 373513 pins annotated
+   workload standard cells   39.059 mW (sequential 14.038, combinational 13.691, clock 11.331), macros 50.300 mW, 373513 of 373513 pins annotated
+   IDLE POWER PASS: idle standard-cell power 2.643 mW is 6.77% of full load 39.059 mW (limit 15%)
+
+The clock group is 1.608 mW of the idle figure. Before that commit the bench did not build on the final
+netlist, because Verilator 5.046 stopped with an internal error (V3Localize)
+on a ``fork`` with ``join_none`` around a register read. That read and the
+core reset beside it now run as the two branches of a plain ``fork`` and
+``join``, with the same order and checks.
 
 ====================== ============== ========= ========= ====== ===========
 netlist                parasitics     idle      full load ratio  run time

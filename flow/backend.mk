@@ -5,11 +5,12 @@
 BACKEND_CPUS ?= 0-7
 BACKEND := taskset -c $(BACKEND_CPUS) $(OPENROAD)
 
-.PHONY: stitch cts route detail final
+.PHONY: stitch cts route detail eco final
 stitch: $(BUILD)/stitch.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route_global.odb
 detail: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 
 define backend_run
@@ -37,6 +38,17 @@ $(eval $(call inputs,detail,$(BUILD)/route_global.odb flow/detail_route.tcl $(ST
 $(BUILD)/route.odb: $(BUILD)/detail.inputs
 	$(call backend_run,detail,flow/detail_route.tcl)
 	@grep 'Total wire length' $(LOGS)/detail.log | tail -n 1
+
+# the ECO runs in three sessions: extraction, repair with the timing views,
+# and detailed routing without them. The final stage does not read its
+# database yet.
+$(eval $(call inputs,eco,$(BUILD)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl constraints/galley_me_func.sdc $(STAGE_SCRIPTS)))
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call backend_run,eco_extract,flow/eco_extract.tcl)
+	$(call backend_run,eco,flow/eco.tcl)
+	@grep '^eco' $(LOGS)/eco.log
+	$(call backend_run,eco_route,flow/eco_route.tcl)
+	@grep 'Total wire length' $(LOGS)/eco_route.log | tail -n 1
 
 # the stream step runs from a copy of the platform's layer files under the
 # build folder, next to the DEF, because the .lyt finds its LEFs from there.

@@ -7,7 +7,7 @@ paths from the scan ports, which ``func`` does not time at sign-off
 (``scan_en`` is held low there), and from P03 on the placement figure is read
 with ``scan_en`` held low as well. Area is the standard-cell area and
 utilization that OpenROAD reports. A dash marks a figure that the run did not
-reach. No run has reached detailed routing yet, so there is no DRC count.
+reach.
 
 ========= ============== ======== ====== ======== ======== ===== ================
 run       stage reached  WNS      TNS    hold WNS overflow  DRC   area (um2)
@@ -28,6 +28,7 @@ C05       tree, repair   +53.8    0      -3.7     -         -     43,109 (57%)
 R05b      global route   +79.3    0      -3.0     0         -     -
 R06       detailed route -        -      -        -         0     43,229 (57%)
 S01       sign-off       met      0      -15.5    -         0     -
+E01       ECO, repair    +81.6    0      +10.0    -         -     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -39,4 +40,6 @@ outline is sized from its synthesis, and the row RAMs stand upright: P03 to
 R05a with a 10 um channel for each row pair, P04 to R05b with 30 um (record
 R05). Global-route figures are after the repair at global route. R06 is the
 detailed route of R05b, and S01 the first full sign-off run on its final
-views, with extracted parasitics; its DRC column is the router's count.
+views, with extracted parasitics; its DRC column is the router's count. E01
+is the ECO stage on the routed database of R06, with its figures from its
+own session after the repair; its routing had not finished (record E01).

@@ -1,0 +1,180 @@
+source [file dirname [info script]]/../tech/kit.tcl
+set_thread_count 8
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# timing views
+# sign-off limits the clock slew at the typical corner, so the ECO loads it
+# beside the slow and the fast one. The kit has one set of extraction rules,
+# so every corner reads the same parasitics. They are read ahead of the SDC,
+# whose port budgets count from the clock arrivals that they give.
+define_corners slow typical fast
+foreach corner {slow typical fast} {
+    foreach lib [concat $kit(lib,$corner) $kit(macro_lib)] {
+        read_liberty -corner $corner $lib
+    }
+}
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $build/eco_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $project/constraints/galley_me_func.sdc
+kit_restrict
+set_propagated_clock [all_clocks]
+
+# scan inputs at speed, left to the shift mode as in the earlier stages
+set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+
+proc worst {scene delay} {
+    set paths [sta::find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc timing {stage} {
+    puts [format "%s: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, hold WNS %.1f ps at typical" \
+        $stage [worst slow max] [worst fast min] [worst typical min]]
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+}
+
+timing eco_start
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_start_electrical.rpt
+report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -format end -digits 1 > $reports/eco_start_hold.rpt
+
+# cells as routed
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+
+# supply mesh
+# static drop on VSS read 3.007% at the south-west RAMs (run S01), where the
+# rail's nearest bumps stand 50 um away. M8 and M9 carry no signal, so their
+# straps widen in place to the layers' maximum width of 2.0 um, which keeps
+# the vias under them.
+set widen {M8 0.2 M9 0.2}
+set widened 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set straps {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [dict exists $widen [[$box getTechLayer] getName]]} {
+                lappend straps $box
+            }
+        }
+        foreach box $straps {
+            set layer [$box getTechLayer]
+            set grow [expr {round([dict get $widen [$layer getName]] * [$block getDbUnitsPerMicron])}]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                incr y1 -$grow
+                incr y2 $grow
+            } else {
+                incr x1 -$grow
+                incr x2 $grow
+            }
+            set type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $type
+            incr widened
+        }
+    }
+}
+puts "eco: $widened supply straps widened on M8 and M9"
+
+remove_fillers
+global_route -start_incremental
+
+# slew and capacitance
+# the repair at global route left some long write-data nets just under the
+# limit by its estimate and over it once extracted (run S01).
+repair_design -slew_margin 10 -cap_margin 10
+
+# clock leaves
+# a register that stands far from the rest of its leaf gets the leaf's slew
+# at the end of a long wire (79 ps at typical against 60 for the write_first
+# register of window writer A, run S01). Each such register gets a buffer of
+# its own at the far end. The limit binds at typical and the slow corner
+# reads about 7% more, so the bar here is the slow figure.
+set clock_slew_bar 58.0
+set far {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_bar} {
+        set net [get_nets -of_objects $pin]
+        dict lappend far [get_full_name $net] $pin
+    }
+}
+set leaf 0
+dict for {net pins} $far {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set count [llength $pins]
+    set location [list [expr {double($x) / $count / [$block getDbUnitsPerMicron]}] \
+        [expr {double($y) / $count / [$block getDbUnitsPerMicron]}]]
+    insert_buffer -load_pins $pins -buffer_cell $kit(clock_root) -location $location \
+        -buffer_name eco_clock_leaf_$leaf -net_name eco_clock_leaf_$leaf
+    incr leaf
+}
+puts "eco: [dict size $far] clock leaves with registers over $clock_slew_bar ps at slow, one buffer each"
+
+# hold
+set hold_margin 10
+unset_dont_use $kit(hold_cells)
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set_dont_use $kit(hold_cells)
+
+# legalise only what changed
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } elseif {![string match CORE_SPACER [[$inst getMaster] getType]]} {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+puts "eco: [llength $changed] cells added or resized"
+
+# nets to route again
+set cleared 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+}
+puts "eco: wires of $cleared nets cleared"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+timing eco_repaired
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
+
+global_connect
+write_db $build/eco_placed.odb

@@ -27,6 +27,18 @@ ps against 320), clock slew on 4 pins at the typical corner (79 ps against
 60), the static drop on VSS (3.007% against 3%), and the unbounded path from
 `scan_in[15]` into chain 15 in `func`. DRC, LVS and the routing check pass.
 
+An ECO stage on the routed database (`make eco`, run E01,
+`runs/e01_eco.rst`) reads in its own timing session hold +10.0 ps at the
+fast corner and setup +81.6 ps after its repair, puts the far clock
+registers on their own buffers, and widens the M8 and M9 straps to their
+maximum of 2.0 um, which brought the VSS drop to 2.59% in a hand-run
+estimate on the S01 database. Its slew repair left 23 of 42 pins over
+320 ps (up to 334 ps, at the fast corner) in the same session, so slew is
+not yet repaired. Its routing has not finished: routed incrementally, the
+router stopped twice on untouched nets (DRT-1231), and a full re-route from
+the guides was still running when this was written. Nothing of the ECO has
+been signed off, and the final views are still those of S01.
+
 ## RTL freeze and outline
 
 The RTL is frozen at commit `b4be5b7`, whose last change was the weak-pixel
@@ -61,7 +73,7 @@ views (`doc/checks.rst`).
 | SLVT share of cells | at most 28% | 4.8% (5,154 of 107,311) | `make physical-check-vt` |
 | starting utilization | 52% | 52.00% | `make physical-check-outline` |
 | clock skew at port registers | within the setup uncertainty | worst 35.8 ps (`tvec`, bar 37); `core_clk` registers 484 to 604 ps at SS | `make physical-check-port-clocks` |
-| idle standard-cell power | at most 15% of full load | check fails to build on the final netlist (see below); 6.8% on a global-route netlist, estimate | `make idle-power` |
+| idle standard-cell power | at most 15% of full load | 6.77% (2.643 of 39.059 mW at TT, with the S01 final netlist and its extraction) | `make idle-power` at commit `05d6684` |
 | pre-route RC against OpenRCX, M2-M7 | within 5% | fails: R +55% on M2, C -13% to -50% on every layer | `make physical-check-rc` |
 | 1,000 worst endpoints after global route | 95% within 40 ps | 90.7% (median 19.9 ps) | `make physical-check-endpoints` |
 | stage slack less margin against signed-off WNS | within 25 ps | fails: global route 74.3 ps against 80.4 (within), clock tree 43.8 ps (36.6 off), placement's logged figure counts the `scan_en` paths | `make physical-check-stages` |
@@ -88,21 +100,22 @@ sdc, exceptions and goals, and its figures are recorded in `runs/signoff.csv`.
 
 Open:
 
-- Hold, slew, clock slew, the VSS drop and the `scan_in[15]` crossing
-  (`signoff/pending`). The next step is a scripted ECO stage on the routed
-  database: hold delay cells, `repair_design` against the extracted
-  parasitics and incremental routing. Chain 15's ports must be timed on
-  `cfg_clk` in the functional SDC, which reruns the flow.
-  The VSS drop needs more M5 straps over the west column's RAMs or feed
-  points nearer them.
+- Hold, slew, clock slew and the VSS drop (`signoff/pending`) wait for the
+  ECO's routed database (run E01), its final views and a sign-off run on
+  them, after which the final stage reads `eco.odb`. Incremental routing of
+  the ECO left about 900 spacing violations on M1 and M2 near the new cells
+  and stopped on untouched nets, so the stage now routes every net again,
+  which takes over two hours. Slew also needs more than `repair_design` gave
+  in the ECO: 23 pins on a few nets stay over 320 ps at the fast corner, and
+  their drivers have not been read yet.
+- The `scan_in[15]` crossing: chain 15's ports must be timed on `cfg_clk` in
+  the functional SDC, which reruns the flow from synthesis. A bound within the
+  specification's longest max delay (1.25 ns) cannot be met while the port
+  counts from `core_clk` (1,431 ps of arrival).
 - The platform's RC table misses OpenRCX by far more than 5%, so every
   estimate before extraction is off. The flow should take per-layer values
   from extraction of this design (`doc/checks.rst`, section RC table).
   That is also the likely reason for the endpoint correlation of 90.7%.
-- The idle-power check does not build on the final netlist: Verilator 5.046
-  stops with an internal error (V3Localize) on the bench's forked register
-  read that the read-data check added, and crashes with `-fno-localize`. Its
-  last figure, 6.8%, is from a global-route netlist with the earlier bench.
 - Placement leaves `scan_en` on a chain of about 46 `BUFx16f` buffers built
   for slew, and its log's WNS counts those paths, which sign-off holds
   constant (run R05).
@@ -129,6 +142,7 @@ sign-off: only its verdict SIGNOFF PASS signs the block off.
 | `make ci` | the test command: model checks, four-state reset check, `signoff` bench, coverage and mutants, the flow through placement with the floorplan check, and `signoff --early` on the placed database (32 minutes from a clean checkout on seven cores) |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, each stage redone only when its inputs' content changes |
 | `make stitch cts route detail final` | scan stitching, clock tree, global route with repair, detailed route with fill, and the final views with the GDS |
+| `make eco` | the ECO on the routed database (`doc/backend.rst`); the final stage does not read it yet |
 | `make signoff` | the whole flow to GDS, a full `signoff run` into `build/signoff/full`, then the project's own checks |
 | `make scan-shift idle-power physical-checks` | the project's own checks on the final views (`doc/checks.rst`) |
 | `make gate-level-selftest physical-checks-selftest` | each own check on bad inputs, which it must fail |
