@@ -26,9 +26,16 @@ pins over 320 ps, against 42 before, up to 334 ps::
    _094852_/A                            320.00  334.45  -14.45 (VIOLATED)
    _095517_/A1                           320.00  321.48   -1.48 (VIOLATED)
 
-They are among the 34 pins that S01 found at the fast corner alone. The
-repair read the nets that it changed with wire-load estimates
-(EST-0027), and their drivers were not read before these files were written.
+They are among the 34 pins that S01 found at the fast corner alone, and the
+ten worst lie on one net, ``net9586``, which the placement's repair gave a
+``BUFx10`` (``place9586``) and 77 loads (read from ``final.v`` of S01). The
+repair judged the nets by wire-load estimates (EST-0027), not by the
+extracted parasitics that the report reads, so it did not see this net. In a
+probe on the S01 database with its fast-corner SPEF, the worst load read
+334.5 ps with the ``BUFx10``, and 331.1, 327.0 and 324.5 ps with the driver
+swapped for ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. The driver's input slew
+is 67 ps, so the wire and the loads set the slew, and the loads must be
+split.
 
 Most of the 548 hold endpoints lie between 0 and the 10 ps margin. The
 largest move in legalisation was 20.5 um, and the rest of the cells stayed

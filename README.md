@@ -106,8 +106,9 @@ Open:
   the ECO left about 900 spacing violations on M1 and M2 near the new cells
   and stopped on untouched nets, so the stage now routes every net again,
   which takes over two hours. Slew also needs more than `repair_design` gave
-  in the ECO: 23 pins on a few nets stay over 320 ps at the fast corner, and
-  their drivers have not been read yet.
+  in the ECO: 23 pins stay over 320 ps at the fast corner, the worst ten on
+  one 77-load net driven by a `BUFx10`, which the repair, working from
+  wire-load estimates, did not see.
 - The `scan_in[15]` crossing: chain 15's ports must be timed on `cfg_clk` in
   the functional SDC, which reruns the flow from synthesis. A bound within the
   specification's longest max delay (1.25 ns) cannot be met while the port
