@@ -73,7 +73,7 @@ views (`doc/checks.rst`).
 | SLVT share of cells | at most 28% | 4.8% (5,154 of 107,311) | `make physical-check-vt` |
 | starting utilization | 52% | 52.00% | `make physical-check-outline` |
 | clock skew at port registers | within the setup uncertainty | worst 35.8 ps (`tvec`, bar 37); `core_clk` registers 484 to 604 ps at SS | `make physical-check-port-clocks` |
-| idle standard-cell power | at most 15% of full load | 6.77% (2.643 of 39.059 mW at TT, with the S01 final netlist and its extraction) | `make idle-power` at commit `05d6684` |
+| idle standard-cell power | at most 15% of full load | 6.77% (2.643 of 39.059 mW at TT, with the S01 final netlist and its extraction; estimate, as the RAMs' views are typical only) | `make idle-power` at commit `05d6684` |
 | pre-route RC against OpenRCX, M2-M7 | within 5% | fails: R +55% on M2, C -13% to -50% on every layer | `make physical-check-rc` |
 | 1,000 worst endpoints after global route | 95% within 40 ps | 90.7% (median 19.9 ps) | `make physical-check-endpoints` |
 | stage slack less margin against signed-off WNS | within 25 ps | fails: global route 74.3 ps against 80.4 (within), clock tree 43.8 ps (36.6 off), placement's logged figure counts the `scan_en` paths | `make physical-check-stages` |
