@@ -254,8 +254,9 @@ repair          what the stage does
 =============== ==================================================================
 supply mesh     M8 and M9 straps are widened in place from 1.6 to 2.0 um, for
                 the static drop on VSS
-slew            ``repair_design`` with 10% slew and capacitance margins against
-                the extracted parasitics
+slew            ``repair_design`` with 10% slew and capacitance margins; it
+                judges the nets by wire-load estimates, not by the extracted
+                parasitics, and left one 77-load net over the limit (run E01)
 clock leaves    a register whose clock pin reads over 58 ps at the slow corner
                 gets a ``BUFx16f`` of its own at the centroid of such pins on its
                 leaf
@@ -277,8 +278,8 @@ Routing the ECO
    DRT-1231 (a pin without an access point) on a pin of an untouched net that
    the router had ripped up beside a violation (run E01), after about 75
    minutes each. About 300 spacing violations on M1 and 600 on M2 stayed
-   through every iteration, which the router could clear only by moving the
-   untouched nets' wires near the new cells. The stage therefore routes
+   through every iteration, most likely where the untouched nets' wires take
+   the room that the new cells' pins need. The stage therefore routes
    every net again from its guides, which the detail stage took 2 hours 11
    minutes to do.
 
