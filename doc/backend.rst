@@ -16,16 +16,14 @@ detail   ``flow/detail_route.tcl`` ``route_global.odb`` ``route.odb``
 eco      ``flow/eco_extract.tcl``, ``route.odb``        ``eco_route.spef``,
          ``flow/eco.tcl``,                              ``eco_placed.odb``,
          ``flow/eco_route.tcl``                         ``eco.odb``
-final    ``flow/final.tcl``,       ``route.odb``        ``final.odb``, ``final.def``,
+final    ``flow/final.tcl``,       ``eco.odb``          ``final.odb``, ``final.def``,
          ``flow/stream.py``                             ``final.v``, ``final.spef``,
                                                         ``final.gds``
 ======== ========================= ==================== ==========================
 
 The stages are run by ``make stitch``, ``make cts``, ``make route``, ``make
 detail``, ``make eco`` and ``make final`` (rules in ``flow/backend.mk``),
-each on eight pinned cores. The final stage still reads ``route.odb``, because
-the ECO stage has not yet given a routed database (section ECO on the routed
-database).
+each on eight pinned cores.
 Reports go to ``build/flow/reports`` and logs to ``build/flow/logs``.
 
 Scan chains
@@ -280,8 +278,8 @@ Routing the ECO
    minutes each. About 300 spacing violations on M1 and 600 on M2 stayed
    through every iteration, most likely where the untouched nets' wires take
    the room that the new cells' pins need. The stage therefore routes
-   every net again from its guides, which the detail stage took 2 hours 11
-   minutes to do.
+   every net again from its guides. That converged to no violation in 2
+   hours 2 minutes, against 2 hours 11 minutes in the detail stage.
 
 The clock leaves
    The clock slew limit of 60 ps at the typical corner applies at the
@@ -320,6 +318,7 @@ at -3.0 ps. Detailed routing converged to no violation in 2 hours 11 minutes
 at a peak of 41.3 GB. The first full sign-off run (S01) leaves hold at
 -15.5 ps on one scan path at the fast corner, slew over 320 ps on up to 34
 pins, clock slew over 60 ps on 4 pins and the static drop on VSS at 3.007%.
-The ECO stage repairs all of them in its timing session by its own figures
-(run E01), but its routing has not yet finished, so the final views are
-still those of ``route.odb``.
+The ECO stage repairs hold, the far clock registers and the supply mesh by
+its own figures and leaves one 77-load net over the slew limit (run E01).
+Its database routed to no violation. The final stage now reads it, but its
+final views and a sign-off run on them have not been made yet.

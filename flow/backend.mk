@@ -40,8 +40,7 @@ $(BUILD)/route.odb: $(BUILD)/detail.inputs
 	@grep 'Total wire length' $(LOGS)/detail.log | tail -n 1
 
 # the ECO runs in three sessions: extraction, repair with the timing views,
-# and detailed routing without them. The final stage does not read its
-# database yet.
+# and detailed routing without them.
 $(eval $(call inputs,eco,$(BUILD)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl constraints/galley_me_func.sdc $(STAGE_SCRIPTS)))
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(call backend_run,eco_extract,flow/eco_extract.tcl)
@@ -52,7 +51,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 
 # the stream step runs from a copy of the platform's layer files under the
 # build folder, next to the DEF, because the .lyt finds its LEFs from there.
-$(eval $(call inputs,final,$(BUILD)/route.odb flow/final.tcl flow/stream.py $(STAGE_SCRIPTS)))
+$(eval $(call inputs,final,$(BUILD)/eco.odb flow/final.tcl flow/stream.py $(STAGE_SCRIPTS)))
 $(BUILD)/final.gds: $(BUILD)/final.inputs
 	$(call backend_run,final,flow/final.tcl)
 	@echo "final: stream"

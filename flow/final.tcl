@@ -4,7 +4,7 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/route.odb
+read_db $build/eco.odb
 kit_read_libraries
 set ::clock_tree_built 1
 read_sdc $project/constraints/galley_me_func.sdc

@@ -90,9 +90,28 @@ Second attempt
 Third attempt
    ``flow/eco_route.tcl`` now clears the wires of all 111,298 signal nets and
    routes every net again from its guides, on the same ``eco_placed.odb``.
-   It was still running when these files were written, so the ECO's routed
-   database, its final views and a sign-off run on them are not yet made.
-   The final stage still reads ``route.odb``.
+   The router converged to no violation in eight iterations, in 2 hours 2
+   minutes on eight threads at a peak of 41.2 GB, close to the detail
+   stage's own run (R06)::
+
+      [INFO DRT-0199]   Number of violations = 0.
+      [INFO DRT-0267] cpu time = 14:49:06, elapsed time = 02:01:45, memory = 36315.00 (MB), peak = 41215.99 (MB)
+      Total wire length = 1137580 um.
+      [INFO ANT-0002] Found 0 net violations.
+
+   ========= ==========
+   iteration violations
+   ========= ==========
+   0         35,780
+   1         4,221
+   2         2,834
+   3         76
+   4 to 6    7, 3, 3
+   7         0
+   ========= ==========
+
+   ``eco.odb`` was written with the rows filled again. Its final views and a
+   sign-off run on them had not been made when these files were written.
 
 Not checked
    The ECO's figures above come from its own session, with the new cells'

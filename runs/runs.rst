@@ -28,7 +28,7 @@ C05       tree, repair   +53.8    0      -3.7     -         -     43,109 (57%)
 R05b      global route   +79.3    0      -3.0     0         -     -
 R06       detailed route -        -      -        -         0     43,229 (57%)
 S01       sign-off       met      0      -15.5    -         0     -
-E01       ECO, repair    +81.6    0      +10.0    -         -     -
+E01       ECO, routed    +81.6    0      +10.0    -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -41,5 +41,5 @@ R05a with a 10 um channel for each row pair, P04 to R05b with 30 um (record
 R05). Global-route figures are after the repair at global route. R06 is the
 detailed route of R05b, and S01 the first full sign-off run on its final
 views, with extracted parasitics; its DRC column is the router's count. E01
-is the ECO stage on the routed database of R06, with its figures from its
-own session after the repair; its routing had not finished (record E01).
+is the ECO stage on the routed database of R06, with its timing from its
+own session after the repair and the router's DRC count (record E01).

@@ -34,10 +34,12 @@ registers on their own buffers, and widens the M8 and M9 straps to their
 maximum of 2.0 um, which brought the VSS drop to 2.59% in a hand-run
 estimate on the S01 database. Its slew repair left 23 of 42 pins over
 320 ps (up to 334 ps, at the fast corner) in the same session, so slew is
-not yet repaired. Its routing has not finished: routed incrementally, the
-router stopped twice on untouched nets (DRT-1231), and a full re-route from
-the guides was still running when this was written. Nothing of the ECO has
-been signed off, and the final views are still those of S01.
+not yet repaired. Routed incrementally, the router stopped twice on
+untouched nets (DRT-1231). Routing every net again from its guides then
+converged to no violation in 2 hours 2 minutes. The final stage now reads
+the ECO's database, but its final views and a sign-off run on them have not
+been made: nothing of the ECO has been signed off, and the figures below are
+still those of S01.
 
 ## RTL freeze and outline
 
@@ -101,11 +103,11 @@ sdc, exceptions and goals, and its figures are recorded in `runs/signoff.csv`.
 Open:
 
 - Hold, slew, clock slew and the VSS drop (`signoff/pending`) wait for the
-  ECO's routed database (run E01), its final views and a sign-off run on
-  them, after which the final stage reads `eco.odb`. Incremental routing of
-  the ECO left about 900 spacing violations on M1 and M2 near the new cells
-  and stopped on untouched nets, so the stage now routes every net again,
-  which takes over two hours. Slew also needs more than `repair_design` gave
+  final views of the ECO's routed database (run E01) and a sign-off run on
+  them (`make signoff`). Incremental routing of the ECO left about 900
+  spacing violations on M1 and M2 near the new cells and stopped on
+  untouched nets, so the stage routes every net again, which takes two
+  hours on top of the detail stage's two. Slew also needs more than `repair_design` gave
   in the ECO: 23 pins stay over 320 ps at the fast corner, the worst ten on
   one 77-load net driven by a `BUFx10`, which the repair, working from
   wire-load estimates, did not see.
@@ -142,8 +144,8 @@ sign-off: only its verdict SIGNOFF PASS signs the block off.
 |---|---|
 | `make ci` | the test command: model checks, four-state reset check, `signoff` bench, coverage and mutants, the flow through placement with the floorplan check, and `signoff --early` on the placed database (32 minutes from a clean checkout on seven cores) |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, each stage redone only when its inputs' content changes |
-| `make stitch cts route detail final` | scan stitching, clock tree, global route with repair, detailed route with fill, and the final views with the GDS |
-| `make eco` | the ECO on the routed database (`doc/backend.rst`); the final stage does not read it yet |
+| `make stitch cts route detail eco final` | scan stitching, clock tree, global route with repair, detailed route with fill, the ECO, and the final views with the GDS |
+| `make eco` | the ECO on the routed database (`doc/backend.rst`), which the final stage reads |
 | `make signoff` | the whole flow to GDS, a full `signoff run` into `build/signoff/full`, then the project's own checks |
 | `make scan-shift idle-power physical-checks` | the project's own checks on the final views (`doc/checks.rst`) |
 | `make gate-level-selftest physical-checks-selftest` | each own check on bad inputs, which it must fail |
