@@ -54,8 +54,16 @@ set_output_delay {*}$core -max 625 $mv_out
 set_output_delay {*}$core -min 0 $mv_out
 
 # scan, core_clk
-set scan_in [get_ports {scan_en scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+# chain 15 holds the cfg_clk flops, so its two ports go with cfg_clk below,
+# as in the shift mode.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set scan_in [get_ports [concat scan_en $core_scan_in]]
+set scan_out [get_ports $core_scan_out]
 set_input_delay {*}$core -max 625 $scan_in
 set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max 625 $scan_out
@@ -68,9 +76,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# register port, cfg_clk
-set cfg_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set cfg_out [get_ports {cfg_ack cfg_rdata[*]}]
+# register port and the cfg_clk scan chain, cfg_clk
+set cfg_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[15]}]
+set cfg_out [get_ports {cfg_ack cfg_rdata[*] scan_out[15]}]
 set_input_delay {*}$cfg -max 4500 $cfg_in
 set_input_delay {*}$cfg -min 0 $cfg_in
 set_output_delay {*}$cfg -max 4500 $cfg_out

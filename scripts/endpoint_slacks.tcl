@@ -44,7 +44,6 @@ if {$stage eq "global"} {
     read_spef [require $build/final.spef]
     set ::clock_tree_built 1
     read_sdc $project/constraints/galley_me_func.sdc
-    read_sdc $project/constraints/galley_me_func_scan.sdc
     set_propagated_clock [all_clocks]
 
     # the SDC's port loads come after the first read, so the parasitics are

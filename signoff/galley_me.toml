@@ -9,7 +9,7 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/galley_me_func.sdc", "constraints/galley_me_func_scan.sdc"]
+sdc = ["constraints/galley_me_func.sdc"]
 
 [[mode]]
 name = "shift"
