@@ -12,7 +12,7 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_splash -exit
 
 RTL := $(or $(VERILOG_FILES),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-STAGE_SCRIPTS := tech/kit.tcl $(KIT)/kit.tcl
+STAGE_SCRIPTS := tech/kit.tcl tech/rc_table.tcl $(KIT)/kit.tcl
 
 .PHONY: all kit synth floorplan pdn scan place check early FORCE
 all: check

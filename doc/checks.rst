@@ -301,8 +301,10 @@ RC table against extraction
 ---------------------------
 
 The flow estimates wires from the platform's per-layer table
-(``setRC.tcl``, sourced through ``kit(rc_script)``) and gives clock wires the
-values of M5 (``set_wire_rc -clock -layer M5``). The check reads the routed
+(``setRC.tcl``, sourced through ``kit(rc_script)``) overlaid by
+``tech/rc_table.tcl``, which ``scripts/rc_table.py`` generates from this
+check's fit on the routed database of run S01 (``doc/backend.rst``, Wire RC).
+The check reads the routed
 database, sets the table with ``kit_restrict`` as the stages do and reads it
 back from the estimator, so it judges the values that the stages use.
 
@@ -313,7 +315,7 @@ to the resistance of the segments against their length, and another to their
 ground and coupling capacitance, over the segments of at least 1 um. The slope
 of each line is the layer's unit value, and its intercept the fixed part
 at the segment's ends. The clock row fits the wire segments of the clock nets,
-on whatever layer, and compares them with the M5 values. Each unit value must
+on whatever layer, and compares them with the table's clock values. Each unit value must
 lie within 5% of the table's. A row with fewer than 100 segments fails as
 unmeasured.
 

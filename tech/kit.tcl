@@ -30,9 +30,12 @@ proc kit_restrict {} {
     set_dont_use $kit(dont_use)
     set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
     source $kit(rc_script)
-    # the platform estimates clock wires at 51 ohm/um, where the tree runs on M5
-    # at about 19.
-    set_wire_rc -clock -layer M5
+    # the platform's table came from other designs: against this design's
+    # extraction it read M2 46% high in resistance and every layer 13 to 50%
+    # low in capacitance (run S01). The signal layers and the clock wires take
+    # this design's figures; M1 and the vias keep the platform's.
+    global project
+    source $project/tech/rc_table.tcl
 }
 
 # share of standard cells in each Vt flavour, taps and fill left out
