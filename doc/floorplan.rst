@@ -174,8 +174,8 @@ M5     straps                     0.12       0.072      5.4        0.3
 M5     straps over the RAMs       0.12       0.072      2.7        1.35
 M6     straps                     0.288      0.096      5.4        0.513
 M7     straps                     0.544      0.544      21.6       2.7
-M8     mesh                       1.6        2.0        7.2        1.8
-M9     mesh                       1.6        2.0        7.2        1.8
+M8     mesh                       2.0        1.6        7.2        1.6
+M9     mesh                       2.0        1.6        7.2        1.6
 ====== ========================== ========== ========== ========== ==========
 
 Every RAM stands upright with horizontal M4 supply pins, which its own M5
@@ -183,7 +183,10 @@ straps cross. M7 only carries the supply
 from M6 to M8, so its straps are sparse. M8 and M9 carry no signals. The vias
 between M6 and M7 use a cut pitch of 0.08 um and those between M8 and M9 a
 cut pitch of 0.114 um, because the default arrays break the deck's cut
-spacing. The static drop has not been analysed yet.
+spacing. M8 and M9 are drawn at the deck's maximum width of 2.0 um, on the
+centres of the earlier 1.6 um straps: at 1.6 um the static drop on VSS read
+3.007% against the limit of 3% next to the south-west RAMs (run S01), and
+widened to 2.0 um 2.59% in an estimate on that database (run E01).
 
 Placement
 ---------
