@@ -139,6 +139,70 @@ foreach entry $macro_clocks {
 detailed_placement -max_displacement {60 60}
 
 estimate_parasitics -placement
+
+# far registers
+# a register that stands far from the rest of its leaf gets the leaf's slew
+# at the end of a long wire: 79 ps at typical against the limit of 60 for
+# the write_first register of window writer A (run S01), where the ECO had
+# to add buffers after routing (run E01). Here, before routing, such
+# registers of one leaf within 10 um of the first of them share a buffer at
+# their centre; one buffer for all of a leaf's far registers left those at
+# opposite ends of the leaf at up to 98 ps by the estimate. The limit binds at
+# typical and the slow corner reads about 7% more; the bar is the slow
+# figure less a tenth for what routing adds.
+set clock_slew_bar 52.0
+set reach [expr {10 * $microns}]
+# groups of {net x y pins}
+set groups {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_bar} {
+        continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
+    set found -1
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gnet gx gy gpins
+        if {$gnet eq $net && abs($gx - $px) + abs($gy - $py) <= $reach} {
+            set found $i
+            break
+        }
+    }
+    if {$found < 0} {
+        lappend groups [list $net $px $py [list $pin]]
+    } else {
+        lset groups $found 3 [concat $gpins [list $pin]]
+    }
+}
+set leaf 0
+set far {}
+foreach group $groups {
+    lassign $group net gx gy pins
+    dict set far $net 1
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
+        incr x $px
+        incr y $py
+    }
+    set count [llength $pins]
+    set location [list [expr {double($x) / $count / $microns}] [expr {double($y) / $count / $microns}]]
+    insert_buffer -load_pins $pins -buffer_cell $kit(clock_root) -location $location \
+        -buffer_name clkbuf_far_$leaf -net_name clknet_far_$leaf
+    incr leaf
+}
+puts "cts: $leaf buffers for the registers over $clock_slew_bar ps at slow on [dict size $far] clock leaves"
+if {$leaf} {
+    detailed_placement -max_displacement {60 60}
+    estimate_parasitics -placement
+}
+set worst_clock_slew 0.0
+foreach pin [all_registers -clock_pins] {
+    set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+}
+puts [format "cts: worst register clock slew %.1f ps at slow, estimated" $worst_clock_slew]
+
 foreach {inst target} $ram_targets {
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
     puts [format "cts: %-45s clocked at %.0f ps, %+.0f ps from its registers' median" [$inst getName] \
