@@ -8,6 +8,13 @@ kit_read_libraries
 read_sdc $project/constraints/galley_me_func.sdc
 kit_restrict
 
+# scan inputs at speed
+# scan_en and scan_in are timed at speed in the shift mode only. Here the
+# 625 ps port budget into the scan enables of 19,400 flops would lead the
+# timing-driven placement and the stage's WNS (run S01), so their setup is
+# left out, as in the later stages.
+set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+
 # constraints
 set setup_report $reports/place_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $setup_report

@@ -38,20 +38,24 @@ estimate_parasitics -global_routing
 timing route_global
 
 # repair against global-route parasitics
+# the repair is the last before detailed routing, so it keeps margins for
+# what extraction reads beyond the estimate: with the platform's RC table a
+# scan path met hold here by 7 ps and missed by 15.5 ps once extracted, and
+# long write-data nets met the 320 ps slew limit here and read up to 386 ps
+# (run S01). The RC table now comes from this design's extraction, and the
+# margins stay: 20 ps of hold, and 10% of the slew and capacitance limits.
 set setup_margin 5
-set hold_margin 10
-if {[worst slow max] < $setup_margin || [worst fast min] < $hold_margin} {
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    unset_dont_use $kit(hold_cells)
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-    set_dont_use $kit(hold_cells)
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    timing route_repaired
-}
+set hold_margin 20
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $kit(hold_cells)
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_dont_use $kit(hold_cells)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+timing route_repaired
 
 report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -format full_clock_expanded -digits 1 > $reports/route_global_setup.rpt
