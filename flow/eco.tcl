@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../tech/kit.tcl
+source [file dirname [info script]]/route_common.tcl
 set_thread_count 8
 set build $::env(FLOW_BUILD)
 set reports $build/reports
@@ -6,7 +7,6 @@ file mkdir $reports
 
 read_db $build/route.odb
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # timing views
 # sign-off limits the clock slew at the typical corner, so the ECO loads it
@@ -47,46 +47,56 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_start_el
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -format end -digits 1 > $reports/eco_start_hold.rpt
 
+# what the extraction shows against sign-off's limits: hold at every corner,
+# slew and capacitance, and the registers' clock slew at typical, where
+# sign-off's limit of 60 ps binds
+proc clock_slew_at {scene} {
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        foreach rf {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $rf [sta::find_scene $scene] max 0 3])}]
+        }
+    }
+    return $worst
+}
+set clock_slew_limit 60.0
+set misses {}
+foreach scene {slow typical fast} {
+    set slack [worst $scene min]
+    if {$slack < 0} {
+        lappend misses [format "hold %.1f ps at %s" $slack $scene]
+    }
+}
+foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    if {$count > 0} {
+        lappend misses "$count $kind violations"
+    }
+}
+set clock_slew [clock_slew_at typical]
+if {$clock_slew > $clock_slew_limit} {
+    lappend misses [format "clock slew %.1f ps at typical" $clock_slew]
+}
+puts [format "eco: register clock slew %.1f ps at typical" $clock_slew]
+
+# with nothing to repair the routed database goes on as it is, and the route
+# session copies it
+set marker $build/eco_nothing_to_repair
+file delete $marker $build/eco_placed.odb
+if {![llength $misses]} {
+    puts "eco: nothing to repair"
+    set handle [open $marker w]
+    puts $handle "route.odb meets hold, slew, capacitance and clock slew by its extraction"
+    close $handle
+    exit 0
+}
+puts "eco: to repair: [join $misses {, }]"
+
 # cells as routed
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
 }
-
-# supply mesh
-# static drop on VSS read 3.007% at the south-west RAMs (run S01), where the
-# rail's nearest bumps stand 50 um away. M8 and M9 carry no signal, so their
-# straps widen in place to the layers' maximum width of 2.0 um, which keeps
-# the vias under them.
-set widen {M8 0.2 M9 0.2}
-set widened 0
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        set straps {}
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [dict exists $widen [[$box getTechLayer] getName]]} {
-                lappend straps $box
-            }
-        }
-        foreach box $straps {
-            set layer [$box getTechLayer]
-            set grow [expr {round([dict get $widen [$layer getName]] * [$block getDbUnitsPerMicron])}]
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-            if {[$layer getDirection] eq "HORIZONTAL"} {
-                incr y1 -$grow
-                incr y2 $grow
-            } else {
-                incr x1 -$grow
-                incr x2 $grow
-            }
-            set type [$box getWireShapeType]
-            odb::dbSBox_destroy $box
-            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $type
-            incr widened
-        }
-    }
-}
-puts "eco: $widened supply straps widened on M8 and M9"
 
 remove_fillers
 global_route -start_incremental
@@ -157,21 +167,13 @@ check_placement -verbose
 puts "eco: [llength $changed] cells added or resized"
 
 # nets to route again
-set cleared 0
+set nets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
+        lappend nets [$iterm getNet]
     }
 }
-puts "eco: wires of $cleared nets cleared"
+puts "eco: wires of [route_clear_wires [lsort -unique $nets]] nets cleared"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 timing eco_repaired
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt

@@ -1,8 +1,16 @@
 source [file dirname [info script]]/../tech/kit.tcl
+source [file dirname [info script]]/route_common.tcl
 set_thread_count 8
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
+
+# with nothing to repair, the routed database is the ECO's result
+if {[file exists $build/eco_nothing_to_repair]} {
+    file copy -force $build/route.odb $build/eco.odb
+    puts "eco route: nothing repaired, route.odb taken as it is"
+    exit 0
+}
 
 # routing
 # routed incrementally, keeping the untouched nets' wires, the router stopped
@@ -14,32 +22,10 @@ file mkdir $reports
 read_db $build/eco_placed.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
-puts "eco route: wires of $cleared nets cleared"
+puts "eco route: wires of [route_clear_wires [$block getNets]] nets cleared"
 
-pin_access
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 1
-
-# fill
-set fill {}
-foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER} {
-        lappend fill ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill
-check_placement -verbose
-global_connect
+route_detailed $reports/eco_route_drc.rpt 1
+route_fill
 
 check_antennas -report_file $reports/eco_antennas.rpt
 write_db $build/eco.odb
