@@ -6,10 +6,6 @@ file mkdir $reports
 
 read_db $build/eco.odb
 kit_read_libraries
-set ::clock_tree_built 1
-read_sdc $project/constraints/galley_me_func.sdc
-kit_restrict
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # the platform gives the supply layers no resistance
@@ -29,6 +25,16 @@ write_spef $build/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/final.spef
 }
+
+# constraints after the parasitics, because the port budgets count from the
+# clock arrivals that they give, as in sign-off
+set ::clock_tree_built 1
+read_sdc $project/constraints/galley_me_func.sdc
+kit_restrict
+set_propagated_clock [all_clocks]
+
+# scan inputs at speed, left to the shift mode as in the earlier stages
+set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 
 proc worst {scene delay} {
     set paths [sta::find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
