@@ -413,37 +413,36 @@ The last run caught all ten (``physical checks selftest: PASS``).
 Results
 -------
 
-No final views existed at the time of these runs, so the checks that read
-them ran on the newest databases in ``build/flow`` instead. For the
-port clock, endpoint and stage checks, the ``route_global.odb`` at 79.3 ps
-stood in for ``final.odb``, and its global-route estimate, written by
-``estimate_parasitics -global_routing -spef_file`` at the slow corner, stood in
-for ``final.spef``. Those figures are estimates and say nothing of
-extraction, and the endpoint result only shows that the two sessions agree.
+``make signoff`` at commit ``d325fa3`` ran the six checks on the final
+views of run S02 (the ECO's database of run E01, extracted), after the
+sign-off run, whose report the stage check reads.
 
-============ ========================== ======== =============================================
-check        database                   result   figures
-============ ========================== ======== =============================================
-outline      ``place.odb``              PASS     core 348.300 x 217.620 um, aspect 1.6005, die
-                                                 352.620 x 221.940 um, 52.00% at the start
-port clocks  stand-in                   FAIL     mv launch insertion 619.6 ps at slow (bar
-                                                 588), worst skew tvec 34.5 ps (bar 37)
-SLVT share   ``route_global.odb``       PASS     5,154 of 107,311 cells, 4.80%
-RC table     none routed                not run  the placed database fails as unmeasured
-endpoints    stand-in                   PASS     1,000 of 1,000 within 40 ps, median 13.1 ps
-stages       stand-in                   FAIL     WNS less margin -2341.4, 43.8 and 74.3 ps
-                                                 against -269.0 ps
-============ ========================== ======== =============================================
+============ ======================== ======== =============================================
+check        database                 result   figures
+============ ======================== ======== =============================================
+outline      ``place.odb``            PASS     core 348.300 x 217.620 um, aspect 1.6005, die
+                                               352.620 x 221.940 um, 52.00% at the start
+port clocks  ``final.odb``, SPEF      PASS     worst skew tvec 35.5 ps (bar 37), mv launch
+                                               insertion 582.2 ps at slow (bar 588)
+SLVT share   ``final.odb``            PASS     5,157 of 107,938 cells, 4.78%
+RC table     ``final.odb``            FAIL     platform table against extraction: M2 R
+                                               +55%, C -14% to -49% on M2 to M7, clock R
+                                               +15% C -13%
+endpoints    ``route_global.odb``,    FAIL     899 of 1,000 within 40 ps (89.9%), median
+             final views                       17.7 ps, WNS 79.3 ps at global route and
+                                               77.2 ps signed off
+stages       logs, sign-off report    FAIL     placement -2,341.4, clock tree 43.8 and
+                                               global route 74.3 ps less margin, against
+                                               77.2 ps
+============ ======================== ======== =============================================
 
-The placement figure is set by paths from ``scan_en`` to the scan enables,
-which the place stage times and sign-off holds constant. The signed-off WNS
-of the stand-in is the path from ``scan_in[15]`` (on ``core_clk``, 625 ps) to
-the scan input of ``u_config_port.u_acknowledge_sync.first`` on ``cfg_clk``,
-under the 1,250 ps bound of the crossing. Its input delay counts from the mean
-clock arrival of 599 ps, which ``-ignore_clock_latency`` does not remove, so
-the data leaves the port at 1,224 ps and arrives 268 ps later, past the
-required 1,223 ps. The stages leave this path out, because their sessions
-declare no setup from the scan inputs.
+The placement figure of that commit is set by paths from ``scan_en`` to the
+scan enables, which its place stage timed and sign-off holds constant; the
+place stage now leaves the setup of the scan ports out, as the later stages
+do. The RC table of that commit was the platform's; the flow now takes the
+values of this fit on run S01 (``tech/rc_table.tcl``), which the fit on S02
+repeats within 2% (M2's capacitance 0.2147 against 0.2115 fF/um, every other
+value within 0.5%).
 
 Scan shift
 ----------
@@ -716,17 +715,18 @@ stopped clock  the workload window's SAIF with every toggle      ratio above 15%
 Results
 ~~~~~~~
 
-On the final netlist and extraction of run S01 the check passes, at commit
-``05d6684``. The bench took 487 s to build and the whole check 15 minutes
-on four cores.
+On the final netlist and extraction of run S02 the check passes, at commit
+``d325fa3`` in ``make signoff``:
 
 .. code-block:: text
 
-   idle     standard cells    2.643 mW (sequential 0.937, combinational 0.098, clock 1.608), macros 2.836 mW, 373513 of 373513 pins annotated
-   workload standard cells   39.059 mW (sequential 14.038, combinational 13.691, clock 11.331), macros 50.300 mW, 373513 of 373513 pins annotated
-   IDLE POWER PASS: idle standard-cell power 2.643 mW is 6.77% of full load 39.059 mW (limit 15%)
+   idle     standard cells    2.644 mW (sequential 0.937, combinational 0.098, clock 1.609), macros 2.836 mW, 374767 of 374767 pins annotated
+   workload standard cells   39.135 mW (sequential 14.031, combinational 13.730, clock 11.374), macros 50.300 mW, 374767 of 374767 pins annotated
+   IDLE POWER PASS: idle standard-cell power 2.644 mW is 6.76% of full load 39.135 mW (limit 15%)
 
-The clock group is 1.608 mW of the idle figure. Before that commit the bench did not build on the final
+On run S01's views, at commit ``05d6684``, it read 6.77% (2.643 of 39.059
+mW); the bench took 487 s to build and the whole check 15 minutes on four
+cores. The clock group is 1.609 mW of the idle figure. Before that commit the bench did not build on the final
 netlist, because Verilator 5.046 stopped with an internal error (V3Localize)
 on a ``fork`` with ``join_none`` around a register read. That read and the
 core reset beside it now run as the two branches of a plain ``fork`` and

@@ -29,6 +29,7 @@ R05b      global route   +79.3    0      -3.0     0         -     -
 R06       detailed route -        -      -        -         0     43,229 (57%)
 S01       sign-off       met      0      -15.5    -         0     -
 E01       ECO, routed    +81.6    0      +10.0    -         0     -
+S02       sign-off       +77.2    0      -2.1     -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -43,3 +44,5 @@ detailed route of R05b, and S01 the first full sign-off run on its final
 views, with extracted parasitics; its DRC column is the router's count. E01
 is the ECO stage on the routed database of R06, with its timing from its
 own session after the repair and the router's DRC count (record E01).
+S02 is the sign-off run on the final views of E01's database, at commit
+``d325fa3`` (record S02).

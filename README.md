@@ -10,36 +10,34 @@ datapath and 6 vector SRAMs.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture is the final database, routed and filled, of run R06
-(`runs/r06_detailed_route.rst`). The flow files that made it are those of
-commit `78c97af`.
+The picture is the final database of run S02: the ECO's database (run E01),
+routed and filled. The flow files that made it are those of commit
+`d325fa3`.
 
 **The block is not signed off.** The frozen RTL has been taken through the
-whole flow to GDS on its final floorplan: detailed routing converged to no
-violation (run R06), and a full `signoff run` was made on the routed
-database (run S01, `runs/s01_first_signoff.rst`), which ended:
+whole flow to GDS on its final floorplan, through an ECO on the routed
+database, and a full `signoff run` was made on the result (run S02,
+`runs/s02_signoff.rst`), which ended:
 
-    SIGNOFF FAIL galley_me (not signed off): 23 passed; failed: ir, slack, clocks, electrical, constrained
+    SIGNOFF FAIL galley_me (not signed off): 24 passed; failed: ir, clocks, electrical; open: slack, constrained; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every miss stands in `signoff/pending` with its figure: hold at the fast
-corner (-15.5 ps on one scan path, 6 endpoints), slew on up to 34 pins (386
-ps against 320), clock slew on 4 pins at the typical corner (79 ps against
-60), the static drop on VSS (3.007% against 3%), and the unbounded path from
-`scan_in[15]` into chain 15 in `func`. DRC, LVS and the routing check pass.
+The three failures are pending rows of run S01 that nothing failed under any
+more: the ECO brought the VSS drop to 2.564%, the slew within 320 ps and the
+clock slew to 57.0 ps, and the rows are removed. Two misses stand in
+`signoff/pending`: hold at the fast corner (-2.1 ps on one scan path, on a
+register that the ECO put on a clock buffer of its own), and the unbounded
+path from `scan_in[15]` into chain 15 in `func`. DRC, LVS and the routing
+check pass.
 
-An ECO stage on the routed database (`make eco`, run E01,
-`runs/e01_eco.rst`) reads in its own timing session hold +10.0 ps at the
-fast corner and setup +81.6 ps after its repair, puts the far clock
-registers on their own buffers, and widens the M8 and M9 straps to their
-maximum of 2.0 um, which brought the VSS drop to 2.59% in a hand-run
-estimate on the S01 database. Its slew repair left 23 of 42 pins over
-320 ps (up to 334 ps, at the fast corner) in the same session, so slew is
-not yet repaired. Routed incrementally, the router stopped twice on
-untouched nets (DRT-1231). Routing every net again from its guides then
-converged to no violation in 2 hours 2 minutes. The final stage now reads
-the ECO's database, but its final views and a sign-off run on them have not
-been made: nothing of the ECO has been signed off, and the figures below are
-still those of S01.
+The flow at HEAD differs from that of `d325fa3`, and its results are not
+yet signed off: the functional SDC times chain 15's ports on `cfg_clk`
+(which removes the `scan_in[15]` crossing and the sign-off-only SDC), every
+stage estimates wires from this design's extraction (`tech/rc_table.tcl`),
+the grid draws M8 and M9 at 2.0 um, the clock tree stage gives far registers
+their own clock buffers, the repair at global route keeps a 20 ps hold
+margin, and the ECO passes the routed database on when its extraction shows
+nothing to repair. It is being run again from synthesis; its runs are listed
+in `runs/runs.rst` as far as they have gone.
 
 ## RTL freeze and outline
 
@@ -57,29 +55,31 @@ section Outline):
 
 ## Targets
 
-Figures come from the flow files of commit `78c97af`, the full sign-off run
-S01 on its routed database, and the project's own checks on the same final
-views (`doc/checks.rst`).
+Figures come from the flow files of commit `d325fa3`, the full sign-off run
+S02 on the final views of its ECO database, and the project's own checks on
+the same final views in the same `make signoff` (`doc/checks.rst`).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | block interval within a row | at most 48 cycles | 48.000 | bench `workload` |
 | cycles a block over whole rows | at most 51.4 | 48.65 | bench `workload` |
-| setup, `func` and `shift`, every corner | met | met, +80.4 ps | S01 `slack` |
-| hold, every corner | met | -15.5 ps at FF, -9.3 ps at SS, on `u_mv_output.entry[0][1]/SI` (6 endpoints) | S01 `slack` |
-| slew | Liberty's 320 ps | 386 ps at SS on 19 pins, 34 pins at FF | S01 `electrical` |
-| static IR drop per rail | at most 3% | VDD within, VSS 3.007% (21 mV) | S01 `ir` |
-| DRC, LVS, routing | clean | clean | S01 `drc`, `lvs`, `routing` |
-| clock slew | 60 ps | 79.0 ps at TT on 4 of 19,422 pins | S01 `clocks` |
-| full-load power | recorded | 159.75 mW, RAMs included (estimate) | S01 `power` |
-| SLVT share of cells | at most 28% | 4.8% (5,154 of 107,311) | `make physical-check-vt` |
+| setup, `func` and `shift`, every corner | met | met, +77.2 ps | S02 `slack` |
+| hold, every corner | met | -2.1 ps at FF on `u_writer_b.write_data[62]/SI` (1 endpoint); +4.6 ps at TT, +15.9 ps at SS | S02 `slack` |
+| slew | Liberty's 320 ps | met | S02 `electrical` |
+| static IR drop per rail | at most 3% | met, VSS 2.564% (17.9 mV) | S02 `ir` |
+| DRC, LVS, routing | clean | clean | S02 `drc`, `lvs`, `routing` |
+| clock slew | 60 ps | met, 57.0 ps | S02 `clocks` |
+| `func` crossings bounded | every crossing | `scan_in[15]` into chain 15 unbounded | S02 `constrained` |
+| full-load power | recorded | 159.82 mW, RAMs included (estimate) | S02 `power` |
+| SLVT share of cells | at most 28% | 4.8% (5,157 of 107,938) | `make physical-check-vt` |
 | starting utilization | 52% | 52.00% | `make physical-check-outline` |
-| clock skew at port registers | within the setup uncertainty | worst 35.8 ps (`tvec`, bar 37); `core_clk` registers 484 to 604 ps at SS | `make physical-check-port-clocks` |
-| idle standard-cell power | at most 15% of full load | 6.77% (2.643 of 39.059 mW at TT, with the S01 final netlist and its extraction; estimate, as the RAMs' views are typical only) | `make idle-power` at commit `05d6684` |
-| pre-route RC against OpenRCX, M2-M7 | within 5% | fails: R +55% on M2, C -13% to -50% on every layer | `make physical-check-rc` |
-| 1,000 worst endpoints after global route | 95% within 40 ps | 90.7% (median 19.9 ps) | `make physical-check-endpoints` |
-| stage slack less margin against signed-off WNS | within 25 ps | fails: global route 74.3 ps against 80.4 (within), clock tree 43.8 ps (36.6 off), placement's logged figure counts the `scan_en` paths | `make physical-check-stages` |
+| clock skew at port registers | within the setup uncertainty | worst 35.5 ps (`tvec`, bar 37); `core_clk` registers 485 to 629 ps at SS | `make physical-check-port-clocks` |
+| idle standard-cell power | at most 15% of full load | 6.76% (2.644 of 39.135 mW at TT, with the final netlist and its extraction; estimate, as the RAMs' views are typical only) | `make idle-power` |
+| pre-route RC against OpenRCX, M2-M7 | within 5% | fails with the platform's table of `d325fa3`: R +55% on M2, C -14% to -49% on every layer; HEAD's flow takes this design's values | `make physical-check-rc` |
+| 1,000 worst endpoints after global route | 95% within 40 ps | 89.9% (median 17.7 ps) | `make physical-check-endpoints` |
+| stage slack less margin against signed-off WNS | within 25 ps | fails: global route 74.3 ps against 77.2 (within), clock tree 43.8 ps (33.4 off), placement -2,341 ps (its log of `d325fa3` counts the `scan_en` paths; HEAD's placement leaves them out) | `make physical-check-stages` |
 | scan shift through every chain | every chain | 16 chains, 19,422 flops, pass | `make scan-shift` |
+| control outputs known after reset, four-state | every output | all seven, pass | `make fourstate` |
 | cells at synthesis | about 50,000, ceiling 100,000 | 93,466 | P04 |
 
 The cell count is nearly twice the plan's. LANES is at its smallest accepted
@@ -95,38 +95,44 @@ full RTL (32 lanes), the testbench with all twelve runs passing, coverage
 (100% of lines and branches) and mutants at the sign-off bars (27 of 30, 16
 of 20, the survivors each shown invisible at the ports in
 `doc/verification.rst`), the four-state reset check, the constraints of both
-modes, and the flow to GDS. In S01 `signoff` passes design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, power, drc, lvs, routing, corners, parasitics,
-sdc, exceptions and goals, and its figures are recorded in `runs/signoff.csv`.
+modes, and the flow to GDS with an ECO on the routed database. In S02
+`signoff` passes lock, size, design, structure, bench, coverage, equiv,
+crossings, placement, gatesim, mutants, rtl, grid, lvs, parasitics, corners,
+power, drc, macros, exceptions, sdc, routing, goals and record, and its
+`ir`, `electrical` and `clocks` items all pass (their only failures were
+the stale pending rows). Its figures lie within 2% of `runs/signoff.csv`,
+which S01 wrote.
 
 Open:
 
-- Hold, slew, clock slew and the VSS drop (`signoff/pending`) wait for the
-  final views of the ECO's routed database (run E01) and a sign-off run on
-  them (`make signoff`). Incremental routing of the ECO left about 900
-  spacing violations on M1 and M2 near the new cells and stopped on
-  untouched nets, so the stage routes every net again, which takes two
-  hours on top of the detail stage's two. Slew also needs more than `repair_design` gave
-  in the ECO: 23 pins stay over 320 ps at the fast corner, the worst ten on
-  one 77-load net driven by a `BUFx10`, which the repair, working from
-  wire-load estimates, did not see.
-- The `scan_in[15]` crossing: chain 15's ports must be timed on `cfg_clk` in
-  the functional SDC, which reruns the flow from synthesis. A bound within the
-  specification's longest max delay (1.25 ns) cannot be met while the port
-  counts from `core_clk` (1,431 ps of arrival).
-- The platform's RC table misses OpenRCX by far more than 5%, so every
-  estimate before extraction is off. The flow should take per-layer values
-  from extraction of this design (`doc/checks.rst`, section RC table).
-  That is also the likely reason for the endpoint correlation of 90.7%.
+- Hold misses by 2.1 ps at the fast corner on one scan path (S02). Its
+  capturing register hangs on a clock buffer that the ECO added after
+  routing, and the ECO's hold repair timed that new clock wire unextracted.
+  HEAD's flow adds such buffers at the clock tree stage instead, before the
+  repairs, and keeps a 20 ps hold margin at global route.
+- The `scan_in[15]` crossing (S02): fixed in HEAD's functional SDC, which
+  times chain 15's ports on `cfg_clk`; that flow's sign-off run is not yet
+  made.
+- HEAD's flow is being run again from synthesis (see `runs/runs.rst`). A
+  full pass takes about 7 hours: detailed routing alone takes 2 hours 11
+  minutes at 41 GB, and when the ECO has anything to repair it routes every
+  net again in 2 more hours, because incremental routing stopped on
+  untouched nets (DRT-1231, run E01). The ECO now passes the routed
+  database on untouched when its extraction shows nothing to repair.
+- Own checks that fail on S02's views: the RC table (the platform's values,
+  which HEAD's flow replaces with this design's), endpoint correlation
+  after global route (89.9% within 40 ps against 95%) and the stage margins
+  (the clock tree's estimate reads 33.4 ps below the signed-off WNS, and
+  placement's log of `d325fa3` counts the `scan_en` paths, which HEAD's
+  placement leaves out).
 - Placement leaves `scan_en` on a chain of about 46 `BUFx16f` buffers built
-  for slew, and its log's WNS counts those paths, which sign-off holds
-  constant (run R05).
+  for slew (about 3 ns), which the shift mode at 100 MHz meets; it is not a
+  tree.
 - The clock tree has 215 ps of skew at the slow corner, mostly delay chains
   that balance ungated against gated branches; chains ordered by clock gate
   halved the hold repair (run C04).
-- Detailed routing needs 41 GB and 2 hours 11 minutes on eight threads, so
-  nothing else of size can run beside it on a 48 GB machine.
+- Detailed routing needs 41 GB, so nothing else of size can run beside it
+  on a 48 GB machine.
 - Clearing the enable in the exact cycle in which a frame begins (R18) is
   specified but not covered by a committed run.
 
