@@ -228,9 +228,12 @@ set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 
 # repair
 # the hold margin covers the router's detours on the short scan paths and
-# the 4 to 6 ps by which flat timing reads worse than the block alone.
+# the 4 to 6 ps by which flat timing reads worse than the block alone. It
+# equals the margin of the repair at global route, whose every delay cell
+# costs an incremental global route: with 10 ps here, 17,857 endpoints fell
+# under its 20 ps, and its hold repair had not finished after 75 minutes.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 20
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
