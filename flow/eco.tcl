@@ -47,9 +47,9 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_start_el
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -format end -digits 1 > $reports/eco_start_hold.rpt
 
-# what the extraction shows against sign-off's limits: hold at every corner,
-# slew and capacitance, and the registers' clock slew at typical, where
-# sign-off's limit of 60 ps binds
+# what the extraction shows against sign-off's limits: setup at slow, hold
+# at every corner, slew and capacitance, and the registers' clock slew at
+# typical, where sign-off's limit of 60 ps binds
 proc clock_slew_at {scene} {
     set worst 0.0
     foreach pin [all_registers -clock_pins] {
@@ -62,6 +62,10 @@ proc clock_slew_at {scene} {
 }
 set clock_slew_limit 60.0
 set misses {}
+set setup [worst slow max]
+if {$setup < 0} {
+    lappend misses [format "setup %.1f ps at slow" $setup]
+}
 foreach scene {slow typical fast} {
     set slack [worst $scene min]
     if {$slack < 0} {
@@ -138,6 +142,15 @@ dict for {net pins} $far {
     incr leaf
 }
 puts "eco: [dict size $far] clock leaves with registers over $clock_slew_bar ps at slow, one buffer each"
+
+# setup
+# the repair at global route ended 5.2 ps short of setup by its estimate on
+# a clock gate's enable (run F01), so the ECO repairs setup too when the
+# extraction misses it. It runs ahead of the hold repair, which must not
+# undo it.
+if {$setup < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+}
 
 # hold
 set hold_margin 10
