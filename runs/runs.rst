@@ -30,6 +30,11 @@ R06       detailed route -        -      -        -         0     43,229 (57%)
 S01       sign-off       met      0      -15.5    -         0     -
 E01       ECO, routed    +81.6    0      +10.0    -         0     -
 S02       sign-off       +77.2    0      -2.1     -         0     -
+P05       placement      +93.8    0      -        -         -     41,449 (55%)
+C06       tree, repair   +29.4    0      -5.2     -         -     43,091 (57%)
+R07a      global route   -3.3     -3.3   -33.9    0         -     stopped in repair
+C07       tree, repair   +3.0     0      -0.3     -         -     43,976 (58%)
+R07       global route   -5.2     -7.9   +8.4     0         -     44,388 (59%)
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -46,3 +51,6 @@ is the ECO stage on the routed database of R06, with its timing from its
 own session after the repair and the router's DRC count (record E01).
 S02 is the sign-off run on the final views of E01's database, at commit
 ``d325fa3`` (record S02).
+P05 to R07 are the flow again from synthesis with this design's wire RC,
+chain 15 on ``cfg_clk`` and far registers buffered at the tree (record F01).
+R07a is before its repair, which was stopped.
