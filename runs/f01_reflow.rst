@@ -37,10 +37,11 @@ area and utilization that OpenROAD reports (for R07, read from
 Placement (P05) reads +93.8 ps without the scan ports' setup, against
 +156.6 ps in P04 with the platform's lighter wires.
 
-The clock tree (C06) found 72 registers over 52 ps of clock slew at the slow
-corner by the placement estimate, on 16 leaves. One buffer for each leaf at
-the centre of its far registers left those at opposite ends of a leaf at up
-to 98 ps; grouped within 10 um, 38 buffers brought the worst to 63.8 ps. The
+The clock tree (C06) found registers over 52 ps of clock slew at the slow
+corner by the placement estimate on 16 leaves. One buffer for each leaf at
+the centre of its far registers left the worst register at 100.1 ps, and a
+probe of that tree showed registers at opposite ends of a leaf at up to
+98.5 ps; grouped within 10 um, 38 buffers brought the worst to 63.8 ps. The
 hold repair at a 10 ps margin inserted 8,202 delay cells.
 
 At global route (R07a) the estimate read setup -3.3 ps and hold -33.9 ps,

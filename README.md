@@ -156,6 +156,7 @@ sign-off: only its verdict SIGNOFF PASS signs the block off.
 | `make scan-shift idle-power physical-checks` | the project's own checks on the final views (`doc/checks.rst`) |
 | `make gate-level-selftest physical-checks-selftest` | each own check on bad inputs, which it must fail |
 | `make cases` | regenerates the bench cases from the model |
+| `python3 scripts/rc_table.py build/physical_checks/rc_table/layers.tsv RUN > tech/rc_table.tcl` | regenerates the flow's wire RC from the RC table check's fit of a routed database (`doc/backend.rst`, section Wire RC) |
 
 `build/` holds every generated file and may be a link to a cache folder.
 
