@@ -26,7 +26,7 @@ C06     tree, repair   +29.4    -5.2     -        -     43,091 (57%)
 R07a    global route   -3.3     -33.9    0        -     stopped in repair
 C07     tree, repair   +3.0     -0.3     -        -     43,976 (58%)
 R07     global route   -5.2     +8.4     0        -     44,388 (59%)
-R08     detailed route see below
+R08     detailed route running at the record's commit
 ======= ============== ======== ======== ======== ===== ==================
 
 Setup is at the slow corner and hold at the fast one, each from the stage's
@@ -66,3 +66,9 @@ buffer ``clkbuf_ram_5`` at 361 ps and ``clkbuf_ram_7`` at 321 ps: global
 route gives clock wires the signal layers' capacitance, 0.25 to 0.35 fF/um on
 M4 to M6, against 0.197 fF/um that extraction read for the clock nets of
 S01. Detailed routing (R08) started from this database.
+
+Detailed routing (R08) runs on eight threads as in R06. Pin access took
+about 13 minutes, and optimization iteration 0 ended after 41 minutes with
+36,103 violations at a peak of 41.9 GB (R06: 35,624). Iteration 1 was half
+done, at 19,199 violations, 88 minutes after the stage started; R06's
+iteration 1 had ended at 4,251.

@@ -36,8 +36,13 @@ stage estimates wires from this design's extraction (`tech/rc_table.tcl`),
 the grid draws M8 and M9 at 2.0 um, the clock tree stage gives far registers
 their own clock buffers, the repair at global route keeps a 20 ps hold
 margin, and the ECO passes the routed database on when its extraction shows
-nothing to repair. It is being run again from synthesis; its runs are listed
-in `runs/runs.rst` as far as they have gone.
+nothing to repair (it also repairs setup when the extraction misses it).
+Run F01 (`runs/f01_reflow.rst`) takes it from synthesis: placement at +93.8
+ps, and global route without overflow at setup -5.2 ps and hold +8.4 ps by
+its estimate, at 59% utilization. Its detailed routing (R08) had not
+finished at this landing, so nothing of that flow has been extracted or
+signed off; `signoff --early` on its placed database passes `constrained`
+with the crossing gone.
 
 ## RTL freeze and outline
 
@@ -113,12 +118,22 @@ Open:
 - The `scan_in[15]` crossing (S02): fixed in HEAD's functional SDC, which
   times chain 15's ports on `cfg_clk`; that flow's sign-off run is not yet
   made.
-- HEAD's flow is being run again from synthesis (see `runs/runs.rst`). A
-  full pass takes about 7 hours: detailed routing alone takes 2 hours 11
-  minutes at 41 GB, and when the ECO has anything to repair it routes every
-  net again in 2 more hours, because incremental routing stopped on
-  untouched nets (DRT-1231, run E01). The ECO now passes the routed
-  database on untouched when its extraction shows nothing to repair.
+- HEAD's flow has been run from synthesis through global route (F01); its
+  detailed routing, ECO, final views and sign-off run are still to come. A
+  full pass takes 7 hours or more: the repair at global route took about 40
+  minutes, because it routes again after each delay cell; detailed routing
+  took 2 hours 11 minutes at 41 GB in R06 and F01's was slower (its
+  optimization iteration 1 was half done 88 minutes in); and when the ECO
+  has anything to repair it routes every net again in 2 more hours, because
+  incremental routing stopped on untouched nets (DRT-1231, run E01).
+- Global route gives clock wires the signal layers' capacitance (0.25 to
+  0.35 fF/um on M4 to M6, against 0.197 fF/um extracted on clock nets), so
+  its clock figures are pessimistic: it reads the RAM clock buffer
+  `clkbuf_ram_5` at 361 ps of input slew (F01), where S02's extraction read
+  every RAM clock buffer at 120 ps or less.
+- The next full sign-off run must be made with `--record`: the sign-off-only
+  SDC is gone, so the exception count drops from 15 to 14 and other figures
+  move.
 - Own checks that fail on S02's views: the RC table (the platform's values,
   which HEAD's flow replaces with this design's), endpoint correlation
   after global route (89.9% within 40 ps against 95%) and the stage margins
