@@ -41,8 +41,8 @@ Run F01 (`runs/f01_reflow.rst`) takes it from synthesis: placement at +93.8
 ps, and global route without overflow at setup -5.2 ps and hold +8.4 ps by
 its estimate, at 59% utilization. Its detailed routing (R08) had not
 finished at this landing, so nothing of that flow has been extracted or
-signed off; `signoff --early` on its placed database passes `constrained`
-with the crossing gone.
+signed off. `signoff --early` on a placed database of the same flow files
+(the CI run at `e4424c8`) passes `constrained`, with the crossing gone.
 
 ## RTL freeze and outline
 
