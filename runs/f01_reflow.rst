@@ -70,5 +70,6 @@ S01. Detailed routing (R08) started from this database.
 Detailed routing (R08) runs on eight threads as in R06. Pin access took
 about 13 minutes, and optimization iteration 0 ended after 41 minutes with
 36,103 violations at a peak of 41.9 GB (R06: 35,624). Iteration 1 was half
-done, at 19,199 violations, 88 minutes after the stage started; R06's
-iteration 1 had ended at 4,251.
+done, at 19,199 violations, 88 minutes after the stage started, and ended
+after 52 minutes with 4,056 violations (R06: 4,251), at a peak of 43.6 GB of
+the machine's 47. Iteration 2 had begun when this record was committed.
