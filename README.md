@@ -123,7 +123,7 @@ Open:
   full pass takes 7 hours or more: the repair at global route took about 40
   minutes, because it routes again after each delay cell; detailed routing
   took 2 hours 11 minutes at 41 GB in R06, and F01's had reached its
-  iteration 2 after 1 hour 54 minutes, at a peak of 43.6 GB; and when the ECO
+  iteration 2 after about 1 hour 50 minutes, at a peak of 43.6 GB; and when the ECO
   has anything to repair it routes every net again in 2 more hours, because
   incremental routing stopped on untouched nets (DRT-1231, run E01).
 - Global route gives clock wires the signal layers' capacitance (0.25 to
