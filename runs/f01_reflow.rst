@@ -26,13 +26,16 @@ C06     tree, repair   +29.4    -5.2     -        -     43,091 (57%)
 R07a    global route   -3.3     -33.9    0        -     stopped in repair
 C07     tree, repair   +3.0     -0.3     -        -     43,976 (58%)
 R07     global route   -5.2     +8.4     0        -     44,388 (59%)
-R08     detailed route running at the record's commit
+R08     detailed route -28.4    -27.7    -        0     -
+E02     ECO, repair    +8.7     +10.0    -        -     226 cells changed
 ======= ============== ======== ======== ======== ===== ==================
 
 Setup is at the slow corner and hold at the fast one, each from the stage's
 own log after its repair (before repair for R07a). Area is the standard-cell
 area and utilization that OpenROAD reports (for R07, read from
-``route_global.odb`` in a session of its own).
+``route_global.odb`` in a session of its own). R08's timing is the ECO's
+extraction of ``route.odb``; E02's is the ECO session's after its repair,
+with the changed nets not yet routed.
 
 Placement (P05) reads +93.8 ps without the scan ports' setup, against
 +156.6 ps in P04 with the platform's lighter wires.
@@ -67,9 +70,47 @@ route gives clock wires the signal layers' capacitance, 0.25 to 0.35 fF/um on
 M4 to M6, against 0.197 fF/um that extraction read for the clock nets of
 S01. Detailed routing (R08) started from this database.
 
-Detailed routing (R08) runs on eight threads as in R06. Pin access took
-about 13 minutes, and optimization iteration 0 ended after 41 minutes with
-36,103 violations at a peak of 41.9 GB (R06: 35,624). Iteration 1 was half
-done, at 19,199 violations, 88 minutes after the stage started, and ended
-after 52 minutes with 4,056 violations (R06: 4,251), at a peak of 43.6 GB of
-the machine's 47. Iteration 2 had begun when this record was committed.
+Detailed routing (R08) ran on eight threads as in R06. The first attempt,
+in the previous session, was ended with the session in its iteration 2;
+the stage was run again from ``route_global.odb`` with the same inputs.
+Pin access took about 13 minutes; iteration 0 ended after 41 minutes with
+36,103 violations at a peak of 42.0 GB (R06: 35,624), iteration 1 after 55
+minutes with 4,056 (R06: 4,251) at a peak of 43.3 GB of the machine's 47,
+iteration 2 after 30 minutes and iteration 3 after 14, and the router ended
+with no violations after 2 hours 26 minutes (R06: 2 hours 11 minutes), with
+1,148,355 um of wire. ``check_antennas`` found no net and no pin
+violations.
+
+ECO on the routed database (E02)
+--------------------------------
+
+``make eco`` on ``route.odb`` of R08. Its extraction read setup -28.4 ps at
+the slow corner on one endpoint (``u_gradient_a.next_below_limit_q``), hold
+-39.7 ps at slow, -29.5 ps at typical and -27.7 ps at fast (237 endpoints
+under its 10 ps hold margin, TNS -448.5 ps at fast, the worst on
+``u_tvec_input.tail_data``), 49 slew violations (the worst 330.9 ps against
+320) and a register clock slew of 56.5 ps at typical, within the limit of
+60. So the ECO repaired: ``repair_design`` inserted 8 buffers on 8 nets, one
+clock leaf had registers over the ECO's 58 ps bar at the slow corner and
+got one buffer, ``repair_timing -setup`` resized 6 cells (5 of them by Vt)
+and the hold repair inserted 212 delay cells. The 226 new and resized cells
+moved at most 19.6 um in legalisation, and the wires of 236 nets were
+cleared. Its own timing after the repair, with those nets unrouted, read
+setup +8.7 ps at slow and hold +10.0 ps at fast and +21.0 ps at typical.
+The ECO's detailed routing then ran as ``flow/eco_route.sh`` describes
+(``doc/backend.rst``, section ECO on the routed database), keeping the
+wires of every other net. Its first attempt ran 1 hour 40 minutes: pin
+access about 16 minutes, iteration 0 36 minutes (1,563 violations) and
+iteration 1 38 minutes (983 violations), at a peak of 43.5 GB. These are
+nearly the times of the full route's iterations, because the router works
+through every tile of the die in them, however few nets lack wires. Eight
+minutes into iteration 2 it stopped with DRT-1231 on
+``u_gradient_a.line_below[40]$_DFFE_PP_/SE``, the scan enable pin of a
+register that the ECO had not touched. The second attempt, with that pin's
+net cleared as well, was running when this record was committed; the
+final views and the sign-off run of this flow are still to come.
+
+The ECO again put one clock leaf on a buffer of its own: its bar of 58 ps
+at the slow corner was crossed although the registers' clock slew at
+typical, which sign-off limits, read 56.5 ps. That is the mechanism of the
+hold miss of S02, whose register hung on such a buffer.

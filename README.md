@@ -36,13 +36,20 @@ stage estimates wires from this design's extraction (`tech/rc_table.tcl`),
 the grid draws M8 and M9 at 2.0 um, the clock tree stage gives far registers
 their own clock buffers, the repair at global route keeps a 20 ps hold
 margin, and the ECO passes the routed database on when its extraction shows
-nothing to repair (it also repairs setup when the extraction misses it).
-Run F01 (`runs/f01_reflow.rst`) takes it from synthesis: placement at +93.8
-ps, and global route without overflow at setup -5.2 ps and hold +8.4 ps by
-its estimate, at 59% utilization. Its detailed routing (R08) had not
-finished at this landing, so nothing of that flow has been extracted or
-signed off. `signoff --early` on a placed database of the same flow files
-(the CI run at `e4424c8`) passes `constrained`, with the crossing gone.
+nothing to repair, repairs setup when the extraction misses it, and routes
+only the nets that it changed. Run F01 (`runs/f01_reflow.rst`) takes it from
+synthesis: placement at +93.8 ps, global route without overflow at setup
+-5.2 ps and hold +8.4 ps by its estimate (59% utilization), and detailed
+routing (R08) with no violations after 2 hours 26 minutes. The ECO's
+extraction of R08 read setup -28.4 ps at the slow corner on one endpoint,
+hold -39.7 ps at slow and -27.7 ps at fast (237 endpoints under its 10 ps
+margin) and 49 slew violations, so the ECO (E02) repaired them with 226 new
+or resized cells. Its routing of the changed nets stopped once, after 1
+hour 40 minutes, with DRT-1231 on an untouched register's scan enable pin,
+and was in its second attempt, with that net cleared too, at this landing:
+nothing of that flow has been through the final stage or `signoff` yet.
+`signoff --early` on a placed database of the same flow files (the CI run
+at `e4424c8`) passes `constrained`, with the crossing gone.
 
 ## RTL freeze and outline
 
@@ -118,14 +125,22 @@ Open:
 - The `scan_in[15]` crossing (S02): fixed in HEAD's functional SDC, which
   times chain 15's ports on `cfg_clk`; that flow's sign-off run is not yet
   made.
-- HEAD's flow has been run from synthesis through global route (F01); its
-  detailed routing, ECO, final views and sign-off run are still to come. A
-  full pass takes 7 hours or more: the repair at global route took about 40
-  minutes, because it routes again after each delay cell; detailed routing
-  took 2 hours 11 minutes at 41 GB in R06, and F01's had reached its
-  iteration 2 after about 1 hour 50 minutes, at a peak of 43.6 GB; and when the ECO
-  has anything to repair it routes every net again in 2 more hours, because
-  incremental routing stopped on untouched nets (DRT-1231, run E01).
+- HEAD's flow has been run from synthesis through detailed routing and the
+  ECO's repair (F01, E02); the ECO's routing, the final views and the
+  sign-off run are still to come. A full pass takes 8 hours or more:
+  the repair at global route took about 40 minutes, because it routes again
+  after each delay cell; detailed routing took 2 hours 26 minutes at a peak
+  of 43.3 GB (R08); and the ECO's routing, though it keeps every untouched
+  net's wires, had taken 1 hour 40 minutes when its first attempt stopped
+  (DRT-1231) in its third iteration, because the router still works through
+  every tile of the die in its first iterations.
+- The routed database misses hold by up to 39.7 ps and setup by 28.4 ps by
+  the ECO's extraction (R08), where global route's estimate read hold +8.4
+  ps and setup -5.2 ps: the estimate after global route is too far from the
+  extraction to steer the repairs, and the ECO has to make them.
+- The ECO of E02 again put one clock leaf on a buffer of its own (its bar is
+  58 ps at the slow corner, and the clock slew at typical, which sign-off
+  limits, read 56.5 ps), which is how S02's hold miss arose.
 - Global route gives clock wires the signal layers' capacitance (0.25 to
   0.35 fF/um on M4 to M6, against 0.197 fF/um extracted on clock nets), so
   its clock figures are pessimistic: it reads the RAM clock buffer
@@ -146,8 +161,8 @@ Open:
 - The clock tree has 215 ps of skew at the slow corner, mostly delay chains
   that balance ungated against gated branches; chains ordered by clock gate
   halved the hold repair (run C04).
-- Detailed routing needs 41 GB, so nothing else of size can run beside it
-  on a 48 GB machine.
+- Detailed routing needs 43 GB (R08), so nothing else of size can run
+  beside it on a 48 GB machine.
 - Clearing the enable in the exact cycle in which a frame begins (R18) is
   specified but not covered by a committed run.
 
@@ -163,7 +178,7 @@ sign-off: only its verdict SIGNOFF PASS signs the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, four-state reset check, `signoff` bench, coverage and mutants, the flow through placement with the floorplan check, and `signoff --early` on the placed database (35 minutes from a clean checkout on seven cores, at commit `e4424c8`) |
+| `make ci` | the test command: model checks, four-state reset check, `signoff` bench, coverage and mutants, the flow through placement with the floorplan check, and `signoff --early` on the placed database (31 minutes in the CI run of commit `2bf5e9c`, from a clean checkout) |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, each stage redone only when its inputs' content changes |
 | `make stitch cts route detail eco final` | scan stitching, clock tree, global route with repair, detailed route with fill, the ECO, and the final views with the GDS |
 | `make eco` | the ECO on the routed database (`doc/backend.rst`), which the final stage reads |
