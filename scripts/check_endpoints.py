@@ -1,25 +1,17 @@
 import math
 import os
-import shlex
-import subprocess
-import sys
 from pathlib import Path
+
+import check_session
 
 OUT = Path("build/physical_checks/endpoints")
 COUNT = int(os.environ.get("ENDPOINT_COUNT", "1000"))
 WINDOW_PS = float(os.environ.get("ENDPOINT_WINDOW_PS", "40"))
 SHARE = float(os.environ.get("ENDPOINT_SHARE", "0.95"))
-TIMEOUT_S = 3600
-
-
-def cause(log):
-    errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("Error")]
-    return f": {errors[-1]}" if errors else ""
 
 
 def verdict(passed, text):
-    print(f"endpoints: {'PASS' if passed else 'FAIL'}, {text}")
-    sys.exit(0 if passed else 1)
+    check_session.verdict("endpoints", passed, text)
 
 
 def run_session(stage, output):
@@ -28,18 +20,11 @@ def run_session(stage, output):
         environment.pop("SIGNOFF_MODE", None)
     else:
         environment["SIGNOFF_MODE"] = "func"
-    command = shlex.split(os.environ.get("OPENROAD", "openroad")) + ["-no_splash", "-exit", "scripts/endpoint_slacks.tcl"]
     log = OUT / f"{stage}.log"
     output.unlink(missing_ok=True)
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
-    except subprocess.TimeoutExpired:
-        verdict(False, f"the {stage} session ran past {TIMEOUT_S} s, see {log}")
-    except OSError as error:
-        verdict(False, f"cannot start openroad: {error}")
-    if result.returncode != 0 or not output.exists():
-        verdict(False, f"the {stage} session failed (exit {result.returncode}{cause(log)}), see {log}")
+    problem = check_session.openroad("scripts/endpoint_slacks.tcl", environment, log, f"the {stage} session")
+    if problem or not output.exists():
+        verdict(False, problem or f"the {stage} session wrote no {output}, see {log}")
 
 
 def read_slacks(path):

@@ -1,13 +1,11 @@
 import os
-import shlex
-import subprocess
-import sys
 from collections import defaultdict
 from pathlib import Path
 
+import check_session
+
 OUT = Path("build/physical_checks/port_clocks")
 CORNERS = ["slow", "fast"]
-TIMEOUT_S = 3600
 SCALE = float(os.environ.get("PORT_CLOCK_BAR_SCALE", "1"))
 
 # periods, setup uncertainties and output budgets in ps
@@ -21,28 +19,17 @@ INTERFACES = {
 }
 
 
-def cause(log):
-    errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("Error")]
-    return f": {errors[-1]}" if errors else ""
-
-
 def verdict(passed, text):
-    print(f"port clocks: {'PASS' if passed else 'FAIL'}, {text}")
-    sys.exit(0 if passed else 1)
+    check_session.verdict("port clocks", passed, text)
 
 
 def measure(corner, output):
     environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_OUTPUT=str(output), SIGNOFF_MODE="func")
-    command = shlex.split(os.environ.get("OPENROAD", "openroad")) + ["-no_splash", "-exit", "scripts/port_clocks.tcl"]
     log = OUT / f"{corner}.log"
     output.unlink(missing_ok=True)
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        verdict(False, f"the {corner} session did not finish: {error}")
-    if result.returncode != 0 or not output.exists():
-        verdict(False, f"the {corner} session failed (exit {result.returncode}{cause(log)}), see {log}")
+    problem = check_session.openroad("scripts/port_clocks.tcl", environment, log, f"the {corner} session")
+    if problem or not output.exists():
+        verdict(False, problem or f"the {corner} session wrote no {output}, see {log}")
 
 
 def read_table(path):

@@ -1,24 +1,8 @@
-source [file dirname [info script]]/../tech/kit.tcl
-set_thread_count 2
+source [file dirname [info script]]/check_setup.tcl
 set out $project/build/physical_checks/rc_table
 file mkdir $out
-
-set tolerance 0.05
-if {[info exists ::env(RC_TOLERANCE)]} {
-    set tolerance $::env(RC_TOLERANCE)
-}
-set build $project/build/flow
-if {[info exists ::env(FLOW_BUILD)]} {
-    set build $::env(FLOW_BUILD)
-}
-set database $build/final.odb
-if {[info exists ::env(PHYSICAL_DB)]} {
-    set database [file normalize $::env(PHYSICAL_DB)]
-}
-if {![file exists $database]} {
-    puts "rc table: FAIL, no routed database at $database"
-    exit 1
-}
+set tolerance [setting RC_TOLERANCE 0.05]
+set database [check_database "rc table" "routed database"]
 set layers {M2 M3 M4 M5 M6 M7}
 
 # the flow's table, as the stages set it

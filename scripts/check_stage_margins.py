@@ -1,10 +1,9 @@
 import json
 import os
 import re
-import shlex
-import subprocess
-import sys
 from pathlib import Path
+
+import check_session
 
 OUT = Path("build/physical_checks/stage_margins")
 BUILD = Path(os.environ.get("FLOW_BUILD", "build/flow"))
@@ -12,7 +11,6 @@ LOGS = Path(os.environ.get("STAGE_LOGS", BUILD / "logs"))
 REPORT = Path(os.environ.get("SIGNOFF_REPORT", "build/signoff/full/report.json"))
 FINAL = [BUILD / "final.odb", BUILD / "final.spef"]
 WINDOW_PS = float(os.environ.get("STAGE_WINDOW_PS", "25"))
-TIMEOUT_S = 3600
 
 # stage, log, script, the log lines that carry its setup WNS (the last one counts)
 STAGES = [
@@ -22,14 +20,8 @@ STAGES = [
 ]
 
 
-def cause(log):
-    errors = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("Error")]
-    return f": {errors[-1]}" if errors else ""
-
-
 def verdict(passed, text):
-    print(f"stage margins: {'PASS' if passed else 'FAIL'}, {text}")
-    sys.exit(0 if passed else 1)
+    check_session.verdict("stage margins", passed, text)
 
 
 def stage_slack(log, pattern):
@@ -84,16 +76,11 @@ def signed_off():
     output = OUT / "final.tsv"
     output.unlink(missing_ok=True)
     environment = dict(os.environ, ENDPOINT_STAGE="final", ENDPOINT_OUTPUT=str(output), SIGNOFF_MODE="func")
-    command = shlex.split(os.environ.get("OPENROAD", "openroad")) + ["-no_splash", "-exit", "scripts/endpoint_slacks.tcl"]
     log = OUT / "final.log"
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        verdict(False, f"own STA of the final database did not finish: {error}")
-    match = re.search(r"^endpoints: final WNS (\S+) ps", log.read_text(), re.M)
-    if result.returncode != 0 or not match:
-        verdict(False, f"own STA of the final database failed (exit {result.returncode}{cause(log)}), see {log}")
+    problem = check_session.openroad("scripts/endpoint_slacks.tcl", environment, log, "own STA of the final database")
+    match = re.search(r"^endpoints: final WNS (\S+) ps", log.read_text(), re.M) if log.exists() else None
+    if problem or not match:
+        verdict(False, problem or f"own STA of the final database gave no WNS, see {log}")
     return float(match.group(1)), source
 
 

@@ -1,24 +1,8 @@
-source [file dirname [info script]]/../tech/kit.tcl
-set_thread_count 2
+source [file dirname [info script]]/check_setup.tcl
 
 # the specification's cap
-set cap 0.28
-if {[info exists ::env(SLVT_CAP)]} {
-    set cap $::env(SLVT_CAP)
-}
-
-set build $project/build/flow
-if {[info exists ::env(FLOW_BUILD)]} {
-    set build $::env(FLOW_BUILD)
-}
-set database $build/final.odb
-if {[info exists ::env(PHYSICAL_DB)]} {
-    set database [file normalize $::env(PHYSICAL_DB)]
-}
-if {![file exists $database]} {
-    puts "vt share: FAIL, no database at $database"
-    exit 1
-}
+set cap [setting SLVT_CAP 0.28]
+set database [check_database "vt share" database]
 read_db $database
 
 set count [kit_vt_count]

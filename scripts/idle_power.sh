@@ -6,6 +6,7 @@ fail() {
   echo "IDLE POWER FAIL: $*"
   exit 1
 }
+source scripts/gate_level_lib.sh || fail "cannot read scripts/gate_level_lib.sh"
 
 netlist=build/flow/final.v
 spef=build/flow/final.spef
@@ -48,11 +49,8 @@ if [[ -z ${saif[idle]} || -z ${saif[workload]} ]]; then
   mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
   (( ${#bench[@]} )) || fail "design.json names no bench files"
 
-  # cell models as in the scan shift check
-  libraries=$(tclsh <<< 'source build/kit/kit.tcl; puts [join $kit(lib,typical)]') || fail "cannot read the kit view"
-  timeout 300 yosys -q -l "$build/cells.log" \
-    -p "read_liberty -ignore_miss_func -ignore_miss_dir $libraries; write_verilog -noattr $build/liberty_cells.v" \
-    > /dev/null 2>&1 || fail "yosys could not write the cell models (log in $build/cells.log)"
+  # cell models
+  liberty_models "$build/liberty_cells.v"
 
   # only the pins of a cell are annotated, so its internal signals are left
   # out of the dump. Tracing them made the workload dump nine times slower.
@@ -65,14 +63,7 @@ if [[ -z ${saif[idle]} || -z ${saif[workload]} ]]; then
     }
     /^endmodule/ {if (off) print "  /*verilator tracing_on*/"; inside = 0}
     {print}' "$build/liberty_cells.v" > "$build/cells.v"
-  awk '/^[[:space:]]+[A-Za-z0-9_]+ .*\(\);$/ {print $1}' "$netlist" | sort -u \
-    | awk '{print "module " $1 "; endmodule"}' > "$build/physical_cells.v"
-  cat "$build/cells.v" tests/scan/clock_gate_cells.v rtl/models/*.sv "$build/physical_cells.v" \
-    | sed -n 's/^[[:space:]]*\(module[[:space:]]\+\|`clock_gate_cell(\)\([A-Za-z0-9_]\+\).*/\2/p' | sort -u > "$build/models.txt"
-  awk '/^[[:space:]]+[A-Za-z0-9_]+ [\\A-Za-z_]/ && !/^[[:space:]]+(input|output|inout|wire|assign|module|endmodule)/ {print $1}' \
-    "$netlist" | sort -u > "$build/masters.txt"
-  missing=$(comm -23 "$build/masters.txt" "$build/models.txt")
-  [[ -z $missing ]] || fail "no model for $(echo $missing)"
+  model_check "$build" "$netlist" "$build/cells.v"
 
   cpus=$(nproc)
   jobs=$(( cpus < 4 ? cpus : 4 ))

@@ -1,9 +1,4 @@
-source [file dirname [info script]]/../tech/kit.tcl
-set_thread_count 2
-set build $project/build/flow
-if {[info exists ::env(FLOW_BUILD)]} {
-    set build $::env(FLOW_BUILD)
-}
+source [file dirname [info script]]/check_setup.tcl
 set corner $::env(CLOCK_CORNER)
 set output [file normalize $::env(CLOCK_OUTPUT)]
 file mkdir [file dirname $output]

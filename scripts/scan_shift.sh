@@ -6,6 +6,7 @@ fail() {
   echo "SCAN SHIFT FAIL: $*"
   exit 1
 }
+source scripts/gate_level_lib.sh || fail "cannot read scripts/gate_level_lib.sh"
 
 netlist=build/flow/final.v
 chains=build/flow/scan_chains.txt
@@ -79,18 +80,8 @@ awk '{printf "  assign flop_qn[%d][%d] = dut.\\%s .QN;\n", $1, $2, $3}' "$build/
 # cell models
 # functions from the kit's Liberty at the typical corner, the clock gates from
 # the check's own model, and empty modules for the physical cells
-libraries=$(tclsh <<< 'source build/kit/kit.tcl; puts [join $kit(lib,typical)]') || fail "cannot read the kit view"
-timeout 300 yosys -q -l "$build/cells.log" \
-  -p "read_liberty -ignore_miss_func -ignore_miss_dir $libraries; write_verilog -noattr $build/cells.v" \
-  > /dev/null 2>&1 || fail "yosys could not write the cell models (log in $build/cells.log)"
-awk '/^[[:space:]]+[A-Za-z0-9_]+ .*\(\);$/ {print $1}' "$netlist" | sort -u \
-  | awk '{print "module " $1 "; endmodule"}' > "$build/physical_cells.v"
-cat "$build/cells.v" tests/scan/clock_gate_cells.v rtl/models/*.sv "$build/physical_cells.v" \
-  | sed -n 's/^[[:space:]]*\(module[[:space:]]\+\|`clock_gate_cell(\)\([A-Za-z0-9_]\+\).*/\2/p' | sort -u > "$build/models.txt"
-awk '/^[[:space:]]+[A-Za-z0-9_]+ [\\A-Za-z_]/ && !/^[[:space:]]+(input|output|inout|wire|assign|module|endmodule)/ {print $1}' \
-  "$netlist" | sort -u > "$build/masters.txt"
-missing=$(comm -23 "$build/masters.txt" "$build/models.txt")
-[[ -z $missing ]] || fail "no model for $(echo $missing)"
+liberty_models "$build/cells.v"
+model_check "$build" "$netlist" "$build/cells.v"
 
 # build
 cpus=$(nproc)

@@ -6,6 +6,7 @@ fail() {
   echo "SCAN SHIFT SELFTEST FAIL: $*"
   exit 1
 }
+source scripts/gate_level_lib.sh || fail "cannot read scripts/gate_level_lib.sh"
 
 netlist=build/flow/final.v
 chains=build/flow/scan_chains.txt
@@ -23,26 +24,12 @@ inputs=build/gate_level/selftest/scan
 rm -rf "$inputs"
 mkdir -p "$inputs" || fail "cannot create $inputs"
 
-# expect NAME PATTERN ARGUMENTS: the check must fail with a verdict that
-# matches the pattern
-expect() {
-  local name=$1 pattern=$2
-  shift 2
-  scripts/scan_shift.sh --build "build/gate_level/scan_$name" "$@" > "$inputs/$name.log" 2>&1
-  local status=$?
-  local verdict
-  verdict=$(tail -n 1 "$inputs/$name.log")
-  echo "$name: $verdict"
-  (( status != 0 )) || fail "the check passed on the $name input"
-  [[ $verdict =~ $pattern ]] || fail "the check failed on the $name input for another reason"
-}
-
 # scan inputs of two chains of equal length exchanged at position 100
 python3 tests/scan/swap_links.py "$netlist" "$chains" 100 "$inputs/swapped.v" || fail "no swapped netlist"
-expect swapped '^SCAN SHIFT FAIL: 2 of 16 chains wrong' --netlist "$inputs/swapped.v" --chains "$chains"
+expect scan_shift swapped '^SCAN SHIFT FAIL: 2 of 16 chains wrong' --netlist "$inputs/swapped.v" --chains "$chains"
 
 # the last flip-flop of the last chain left out of the chain list
 sed '$d' "$chains" > "$inputs/short_chains.txt"
-expect short '^SCAN SHIFT FAIL: [0-9]+ flip-flops listed in .*, [0-9]+ in ' --netlist "$netlist" --chains "$inputs/short_chains.txt"
+expect scan_shift short '^SCAN SHIFT FAIL: [0-9]+ flip-flops listed in .*, [0-9]+ in ' --netlist "$netlist" --chains "$inputs/short_chains.txt"
 
 echo "SCAN SHIFT SELFTEST PASS: the check fails on swapped links and on a short chain list"
