@@ -130,7 +130,7 @@ against the cases tried.
      - Clearing the enable in the cycle a frame begins had two stated outcomes
      - minor
      - One outcome: the frame begins and is abandoned in the next cycle
-     - not covered by a run; the cycle cannot be hit from the register port on purpose
+     - ``make sequencer-test`` (the sequencer alone, with the enable cleared in the frame-begin cycle, one cycle before and one after) passes. The top-level bench cannot aim at that cycle from the register port
    * - R19
      - A core reset withdraws a waiting result beat against the handshake rule
      - minor

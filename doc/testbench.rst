@@ -265,4 +265,6 @@ The bench sees only the ports. The recursion latency, the bank access rule
 and the write-queue bound are asserted inside the RTL. ``scan_out`` is not
 compared, because it is tied low in the RTL and driven by the chains in the
 netlist. A clear of the enable in the exact cycle in which a frame begins
-cannot be aimed at from the register port and is not run.
+cannot be aimed at from the register port and is not run here. The
+sequencer's unit test runs it (verification document, section Sequencer unit
+test).

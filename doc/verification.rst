@@ -145,6 +145,63 @@ Every run follows the results by their frame marks, as the interpolator does,
 so a result that arrives out of place after a reset or a new enable fails the
 run.
 
+Sequencer unit test
+-------------------
+
+A clear of the enable in the exact cycle in which a frame begins cannot be
+aimed at from the register port, because the enable reaches the core through
+a synchroniser. ``make sequencer-test`` (``scripts/sequencer_test.sh``)
+therefore simulates ``sequencer`` alone with Icarus Verilog and drives its
+synchronised ``enable`` directly (``tests/sequencer/sequencer_r18_tb.sv``).
+The bench plays the three stream inputs as the microarchitecture document
+describes them (registered ``ready``, marks reported while aligning, buffers
+that always have room), a DMA that sends frames of 2 by 1 blocks, and simple
+models of the window side, the vector store and the result output. The
+registers hold the 2 by 1 size only in the first cycle in which the three
+marks are present, and the penalties and update table change in every cycle,
+so a copy taken in any other cycle is seen.
+
+=============== ============================== ===============================================
+case            last cycle with the enable set expected outcome
+=============== ============================== ===============================================
+``begin_clear`` the frame-begin cycle          The frame begins and is abandoned in the next
+                                               cycle. Its marked beats are taken and lost.
+``early_clear`` the cycle before it            No frame begins. The marked beats stay at the
+                                               ports and begin the frame after the new enable.
+``late_clear``  the first cycle of the frame   The frame is abandoned one cycle later, also
+                                               with its marked beats.
+=============== ============================== ===============================================
+
+A frame that begins must raise ``frame_running`` in the cycle after it begins,
+with the configuration of the frame-begin cycle, and enable all three inputs
+in that cycle. When it is abandoned, ``frame_running`` must stay high until the
+first cycle with the enable clear and then fall. Each input must take exactly
+its marked beat, no block may start, and ``frames_done`` must stay at zero. In
+every case the sequencer must then be neither aligning nor running until the
+enable is set again, every clock-gate enable must be low from the eighth cycle
+after the clear, and no input may take a beat after an idle cycle. Once the
+enable is set again, the sequencer must align in the next cycle, and the next
+frame must begin in the first cycle in which the three marks, the enable and
+aligning meet. That frame must take exactly 420 beats on each luma input and
+one on the temporal-vector input, start both blocks, end when its second
+result is queued and raise ``frames_done`` to 1. The test passes on the RTL.
+
+The test covers the sequencer only. The units around it are bench models
+written from the microarchitecture document, so a disagreement between them
+and the sequencer is not seen, and the path of the enable through the
+register port is not simulated. The top-level ``enable`` run covers those
+without aiming at the frame-begin cycle.
+
+``make sequencer-test-selftest`` runs the same bench on copies of
+``rtl/sequencer.sv`` changed with sed under ``build/sequencer/selftest/`` and
+passes only when the test fails on each. In the first copy a frame begins
+without the enable and the return to idle gives way to it, which
+``early_clear`` fails. In the second a clear is not acted on while the three
+marks are present, which ``begin_clear`` fails. Removing the enable from the
+frame-begin condition alone is not caught, because a clear still sends the
+state to idle and only the configuration copy is taken, which the next frame
+replaces.
+
 Mutants
 -------
 

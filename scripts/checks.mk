@@ -2,7 +2,7 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci cases model-test bench mutants fourstate
+.PHONY: ci cases model-test bench mutants fourstate sequencer-test sequencer-test-selftest
 
 # regenerate the bench cases from the model
 cases:
@@ -19,5 +19,13 @@ bench:
 fourstate:
 	scripts/fourstate.sh
 
+# the sequencer alone, with the enable cleared at the start of a frame
+sequencer-test:
+	scripts/sequencer_test.sh
+
+# the same test on mutated copies of the sequencer, which it must fail
+sequencer-test-selftest:
+	tests/sequencer/selftest.sh
+
 # what CI runs on every landing
-ci: model-test fourstate bench check early
+ci: model-test fourstate sequencer-test bench check early
