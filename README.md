@@ -163,8 +163,6 @@ Open:
   halved the hold repair (run C04).
 - Detailed routing needs 43 GB (R08), so nothing else of size can run
   beside it on a 48 GB machine.
-- Clearing the enable in the exact cycle in which a frame begins (R18) is
-  specified but not covered by a committed run.
 
 The design is one flat level, so there is no flat-timing check across a
 hierarchy.
@@ -178,13 +176,14 @@ sign-off: only its verdict SIGNOFF PASS signs the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, four-state reset check, `signoff` bench, coverage and mutants, the flow through placement with the floorplan check, and `signoff --early` on the placed database (31 minutes in the CI run of commit `2bf5e9c`, from a clean checkout) |
+| `make ci` | the test command: model checks, four-state reset check, sequencer unit test, `signoff` bench, coverage and mutants, the flow through placement with the floorplan check, and `signoff --early` on the placed database (31 minutes in the CI run of commit `2bf5e9c`, from a clean checkout) |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, each stage redone only when its inputs' content changes |
 | `make stitch cts route detail eco final` | scan stitching, clock tree, global route with repair, detailed route with fill, the ECO, and the final views with the GDS |
 | `make eco` | the ECO on the routed database (`doc/backend.rst`), which the final stage reads |
 | `make signoff` | the whole flow to GDS, a full `signoff run` into `build/signoff/full`, then the project's own checks |
 | `make scan-shift idle-power physical-checks` | the project's own checks on the final views (`doc/checks.rst`) |
-| `make gate-level-selftest physical-checks-selftest` | each own check on bad inputs, which it must fail |
+| `make sequencer-test` | the sequencer alone, with the enable cleared in the cycle in which a frame begins (review finding R18) |
+| `make gate-level-selftest physical-checks-selftest sequencer-test-selftest` | each own check on bad inputs, and the sequencer test on mutated copies of the sequencer, which they must fail |
 | `make cases` | regenerates the bench cases from the model |
 | `python3 scripts/rc_table.py build/physical_checks/rc_table/layers.tsv RUN > tech/rc_table.tcl` | regenerates the flow's wire RC from the RC table check's fit of a routed database (`doc/backend.rst`, section Wire RC) |
 
