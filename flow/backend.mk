@@ -42,12 +42,14 @@ $(BUILD)/route.odb: $(BUILD)/detail.inputs
 # the ECO runs in three sessions: extraction, repair with the timing views,
 # and detailed routing without them. When the extraction shows nothing to
 # repair, the routed database is taken as it is.
-$(eval $(call inputs,eco,$(BUILD)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/route_common.tcl constraints/galley_me_func.sdc $(STAGE_SCRIPTS)))
+$(eval $(call inputs,eco,$(BUILD)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/route_common.tcl constraints/galley_me_func.sdc $(STAGE_SCRIPTS)))
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(call backend_run,eco_extract,flow/eco_extract.tcl)
 	$(call backend_run,eco,flow/eco.tcl)
 	@grep '^eco' $(LOGS)/eco.log
-	@flow/eco_route.sh $(BUILD) $(LOGS) $(BACKEND)
+	$(call backend_run,eco_route,flow/eco_route.tcl)
+	@grep '^eco route' $(LOGS)/eco_route.log
+	@grep 'Total wire length' $(LOGS)/eco_route.log | tail -n 1
 
 # the stream step runs from a copy of the platform's layer files under the
 # build folder, next to the DEF, because the .lyt finds its LEFs from there.
