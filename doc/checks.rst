@@ -444,6 +444,10 @@ values of this fit on run S01 (``tech/rc_table.tcl``), which the fit on S02
 repeats within 2% (M2's capacitance 0.2147 against 0.2115 fF/um, every other
 value within 0.5%).
 
+On the final views of run F01 (commit ``25b40dd``, record S03) the outline
+and SLVT share checks were run again and pass (52.00% at the start; 5,161 of
+118,356 cells, 4.36%). The other four were not run on those views.
+
 Scan shift
 ----------
 
@@ -551,8 +555,8 @@ Results
 The check has been run on netlists written with ``write_verilog`` from the
 back end's stitch, clock tree and global route databases, each with the
 chain list of the same stitch run, on four cores, and on the clock tree and
-global route databases of a later back-end run with its own chain list. The
-final netlist has not been checked yet. The global route netlists hold the
+global route databases of a later back-end run with its own chain list, and
+on the final netlists of runs S02 and F01. The global route netlists hold the
 clock tree and 11,619 and 11,731 hold buffers (``HB4xp67``). Verilator took
 2.2 GB to build each netlist.
 
@@ -569,6 +573,8 @@ netlist                chains  flip-flops build   shift   result
                                                   1 s
 ``route_global.odb``,  16      19,422     138 s   under   ``SCAN SHIFT PASS``
 later run                                         1 s
+``final.v``, F01       16      19,422     179 s   under   ``SCAN SHIFT PASS``
+                                                  1 s
 ====================== ======= ========== ======= ======= ====================
 
 Chains 0 to 14 measured 1,289 flip-flops and an odd inversion, except chain

@@ -107,10 +107,60 @@ through every tile of the die in them, however few nets lack wires. Eight
 minutes into iteration 2 it stopped with DRT-1231 on
 ``u_gradient_a.line_below[40]$_DFFE_PP_/SE``, the scan enable pin of a
 register that the ECO had not touched. The second attempt, with that pin's
-net cleared as well, was running when this record was committed; the
-final views and the sign-off run of this flow are still to come.
+net cleared as well, was ended with the session during pin access and run
+again from the same ``eco_placed.odb`` with the same pin list in the next
+session. It took as long: pin access about 10 minutes, iteration 0 about 44
+minutes (1,578 violations, 314 of them metal spacing on M1 and 650 on M2),
+iteration 1 36 minutes, and 11 minutes into iteration 2 it stopped with
+DRT-1231 on another untouched pin::
+
+   [ERROR DRT-1231] Pin u_vector_store.forward_vectors\[76\]$_DFFE_PP_/SI does not have access point
+
+Each attempt costs about two hours and names one more pin, so the retries
+were given up (commit ``25b40dd``): the ECO's routing now clears every signal
+net and routes it from its guides, as in E01, and ``make eco`` ran again
+from ``route.odb`` with it. Its extraction and repair repeat those above.
 
 The ECO again put one clock leaf on a buffer of its own: its bar of 58 ps
 at the slow corner was crossed although the registers' clock slew at
 typical, which sign-off limits, read 56.5 ps. That is the mechanism of the
 hold miss of S02, whose register hung on such a buffer.
+
+The ECO ran again with that change. Its extraction and repair gave the
+lines of the first run to the digit (226 cells, 236 nets, setup +8.7 ps and
+hold +10.0 ps after the repair), and the routing of all 122,471 signal nets
+from its guides ended with no violations after 2 hours 16 minutes:
+iteration 0 35,973 violations, iteration 1 4,083, iteration 2 2,691, then
+down to none in the later iterations, at a peak of 43.4 GB, with 1,148,676
+um of wire and no antenna violation. ``make final`` then wrote the final
+views and the GDS in 4 minutes.
+
+Final views
+-----------
+
+The final stage's own timing of the extracted database reads::
+
+   final: setup WNS -50.5 ps at slow, hold WNS 4.2 ps at fast, extracted
+
+The two worst setup paths run from ``luma_a_valid`` into the enables of the
+clock gates ``_158167_`` and ``_158168_``, and both pass a delay cell that
+the ECO put on the port's net::
+
+        1   25.3   86.2   44.9 1085.7 ^ luma_a_valid (in)
+        1   13.3  313.2  240.5 1326.2 ^ hold36376/Y (HB4xp67_ASAP7_75t_R)
+        4   10.7   30.7   96.8 1423.0 ^ wire2817/Y (BUFx16f_ASAP7_75t_R)
+   ...
+                                -50.5   slack (VIOLATED)
+
+``hold36376`` is one of the ECO's 212 delay cells (their names run from
+``hold36371`` to ``hold36582``). It takes every load of the port, the hold
+endpoints of the input registers (``u_luma_a_input.marked`` read -15.8 ps
+of hold at the fast corner before the repair) and the clock gate enables
+alike, and at the
+slow corner it drives 13.3 fF with a 313 ps output slew. The ECO timed its
+repair with the routed database's extraction, in which the nets that the
+repair made or split have no parasitics, so it saw this cell without its
+wire and read setup +8.7 ps. The ECO's timing after repair is optimistic on
+every net that it changes, by the delay of that net's wire. That is the
+same cause as S02's hold miss, whose new clock net was timed without its
+wire, and it needs a change of the ECO, not of its margins.

@@ -36,7 +36,8 @@ R07a      global route   -3.3     -3.3   -33.9    0         -     stopped in rep
 C07       tree, repair   +3.0     0      -0.3     -         -     43,976 (58%)
 R07       global route   -5.2     -7.9   +8.4     0         -     44,388 (59%)
 R08       detailed route -28.4    -28.4  -27.7    -         0     -
-E02       ECO, routing   +8.7     0      +10.0    -         -     route running at the record
+E02       ECO, routed    +8.7     0      +10.0    -         0     -
+S03       timing only    -54.4    -97.7  +2.5     -         -     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -57,4 +58,7 @@ P05 to R07 are the flow again from synthesis with this design's wire RC,
 chain 15 on ``cfg_clk`` and far registers buffered at the tree (record F01).
 R07a is before its repair, which was stopped. E02 is the ECO on the
 routed database of R08, with the timing of its own session after the repair
-and before its routing; R08's timing is the ECO's extraction of it.
+and before its routing, and the router's DRC count after every net was
+routed again; R08's timing is the ECO's extraction of it. S03 is the
+sign-off command's ``slack`` and ``electrical`` checks alone on the final
+views of E02, at commit ``25b40dd`` (record S03).

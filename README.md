@@ -10,9 +10,9 @@ datapath and 6 vector SRAMs.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture is the final database of run S02: the ECO's database (run E01),
+The picture is the final database of run F01: the ECO's database (run E02),
 routed and filled. The flow files that made it are those of commit
-`d325fa3`.
+`25b40dd`.
 
 **The block is not signed off.** The frozen RTL has been taken through the
 whole flow to GDS on its final floorplan, through an ECO on the routed
@@ -27,27 +27,39 @@ clock slew to 57.0 ps, and the rows are removed. Two misses stand in
 `signoff/pending`: hold at the fast corner (-2.1 ps on one scan path, on a
 register that the ECO put on a clock buffer of its own), and the unbounded
 path from `scan_in[15]` into chain 15 in `func`. DRC, LVS and the routing
-check pass.
+check pass. The figures of the table below come from that run.
 
 The flow at HEAD differs from that of `d325fa3`, and its results are not
-yet signed off: the functional SDC times chain 15's ports on `cfg_clk`
-(which removes the `scan_in[15]` crossing and the sign-off-only SDC), every
-stage estimates wires from this design's extraction (`tech/rc_table.tcl`),
-the grid draws M8 and M9 at 2.0 um, the clock tree stage gives far registers
+signed off: the functional SDC times chain 15's ports on `cfg_clk` (which
+removes the `scan_in[15]` crossing and the sign-off-only SDC), every stage
+estimates wires from this design's extraction (`tech/rc_table.tcl`), the
+grid draws M8 and M9 at 2.0 um, the clock tree stage gives far registers
 their own clock buffers, the repair at global route keeps a 20 ps hold
 margin, and the ECO passes the routed database on when its extraction shows
 nothing to repair, repairs setup when the extraction misses it, and routes
-only the nets that it changed. Run F01 (`runs/f01_reflow.rst`) takes it from
-synthesis: placement at +93.8 ps, global route without overflow at setup
--5.2 ps and hold +8.4 ps by its estimate (59% utilization), and detailed
-routing (R08) with no violations after 2 hours 26 minutes. The ECO's
-extraction of R08 read setup -28.4 ps at the slow corner on one endpoint,
-hold -39.7 ps at slow and -27.7 ps at fast (237 endpoints under its 10 ps
-margin) and 49 slew violations, so the ECO (E02) repaired them with 226 new
-or resized cells. Its routing of the changed nets stopped once, after 1
-hour 40 minutes, with DRT-1231 on an untouched register's scan enable pin,
-and was in its second attempt, with that net cleared too, at this landing:
-nothing of that flow has been through the final stage or `signoff` yet.
+every signal net again after its repair. Run F01 (`runs/f01_reflow.rst`)
+took it from synthesis to the final views: placement at +93.8 ps, global
+route without overflow at setup -5.2 ps and hold +8.4 ps by its estimate,
+detailed routing (R08) with no violations, the ECO (E02) with 226 new or
+resized cells against R08's extraction (setup -28.4 ps, hold -39.7 ps), its
+full route with no violations, and the final views and GDS. Only the
+timing checks of `signoff` have been run on them (run S03,
+`runs/s03_timing.rst`, at `25b40dd`):
+
+| check | S03 |
+|---|---|
+| setup, `func` | -54.4 ps at SS on 2 endpoints (TNS -97.7 ps); +182.8 ps at TT, +295.7 ps at FF |
+| setup, `shift` | met, +520.4 ps at SS |
+| hold, both modes | met, +2.5 ps at FF, +13.2 ps at TT, +19.1 ps at SS |
+| slew and capacitance | met |
+
+Hold, the miss of S02, is met. The two setup misses run from `luma_a_valid`
+into two clock gate enables through one delay cell that the ECO put on the
+port net, which the ECO timed without its wire (it repairs with no
+parasitics on the nets that it makes). The rest of the command's checks,
+the `--record` run and five of the own checks (port clocks, RC table,
+endpoints, stage margins, idle power) have not been run on these views. The
+SLVT share (4.36%), outline, four-state and scan shift checks pass on them.
 `signoff --early` on a placed database of the same flow files (the CI run
 at `e4424c8`) passes `constrained`, with the crossing gone.
 
@@ -117,23 +129,23 @@ which S01 wrote.
 
 Open:
 
-- Hold misses by 2.1 ps at the fast corner on one scan path (S02). Its
-  capturing register hangs on a clock buffer that the ECO added after
-  routing, and the ECO's hold repair timed that new clock wire unextracted.
-  HEAD's flow adds such buffers at the clock tree stage instead, before the
-  repairs, and keeps a 20 ps hold margin at global route.
+- Setup misses by 54.4 ps at the slow corner on two clock gate enables
+  from `luma_a_valid` (S03). The ECO times its repair with no parasitics on
+  the nets that it makes or splits (its log warns EST-0027, wire load
+  models), so it read +8.7 ps where the final views read -54.4 ps, through
+  one delay cell on the port net. S02's hold miss had the same cause on a
+  new clock net. Two test sessions that gave the changed nets an estimate
+  failed (`runs/s03_timing.rst`), and the fix is still to find. A repair
+  needs another ECO round, about three hours with its full route.
 - The `scan_in[15]` crossing (S02): fixed in HEAD's functional SDC, which
-  times chain 15's ports on `cfg_clk`; that flow's sign-off run is not yet
-  made.
-- HEAD's flow has been run from synthesis through detailed routing and the
-  ECO's repair (F01, E02); the ECO's routing, the final views and the
-  sign-off run are still to come. A full pass takes 8 hours or more:
-  the repair at global route took about 40 minutes, because it routes again
-  after each delay cell; detailed routing took 2 hours 26 minutes at a peak
-  of 43.3 GB (R08); and the ECO's routing, though it keeps every untouched
-  net's wires, had taken 1 hour 40 minutes when its first attempt stopped
-  (DRT-1231) in its third iteration, because the router still works through
-  every tile of the die in its first iterations.
+  times chain 15's ports on `cfg_clk`; the `constrained` check has not been
+  run on that flow's final views.
+- A full pass of HEAD's flow takes about 8 hours: the repair at global
+  route takes about 40 minutes, because it routes again after each delay
+  cell, detailed routing 2 hours 26 minutes at a peak of 43.3 GB (R08), and
+  the ECO's full route 2 hours 16 minutes (E02). Routing only the ECO's
+  changed nets stopped with DRT-1231 on untouched pins twice in E02, after
+  1 hour 40 minutes and 2 hours, and was given up.
 - The routed database misses hold by up to 39.7 ps and setup by 28.4 ps by
   the ECO's extraction (R08), where global route's estimate read hold +8.4
   ps and setup -5.2 ps: the estimate after global route is too far from the
@@ -148,7 +160,7 @@ Open:
   every RAM clock buffer at 120 ps or less.
 - The next full sign-off run must be made with `--record`: the sign-off-only
   SDC is gone, so the exception count drops from 15 to 14 and other figures
-  move.
+  move. S03 ran only `slack` and `electrical`, without it.
 - Own checks that fail on S02's views: the RC table (the platform's values,
   which HEAD's flow replaces with this design's), endpoint correlation
   after global route (89.9% within 40 ps against 95%) and the stage margins
