@@ -154,9 +154,71 @@ if {$setup < 0} {
 
 # hold
 set hold_margin 10
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
 unset_dont_use $kit(hold_cells)
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use $kit(hold_cells)
+
+# delay cells at their loads
+# the repair times the nets that it makes without wire, and keeps the
+# extracted wire of the net that it splits. Where it leaves a delay cell
+# halfway along that net, both halves are timed wrongly: in run S03 the cell
+# hold36376 stood 60 um from its load, drove 13.3 fF at a 313 ps slew
+# where the repair had seen 2.2 fF, and the clock gate enables behind it
+# missed setup by 54.4 ps where the repair had read +108 ps. Each new delay
+# cell is therefore moved to the centre of its loads before legalisation, so
+# that the net that it drives is short, as the repair timed it, and the net
+# that drives it keeps the length that its extraction gave. A chain of
+# delay cells settles from its end, one cell a pass.
+proc load_centre {net skip} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $skip || [$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
+        incr count
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            continue
+        }
+        set box [$bterm getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+        incr count
+    }
+    if {!$count} {
+        return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+set delay_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+        lappend delay_cells $inst
+    }
+}
+foreach pass {1 2 3 4 5 6} {
+    foreach inst $delay_cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set centre [load_centre [$iterm getNet] $inst]
+                if {[llength $centre]} {
+                    $inst setLocation {*}$centre
+                }
+            }
+        }
+    }
+}
+puts "eco: [llength $delay_cells] delay cells moved to their loads"
 
 # legalise only what changed
 set changed {}
