@@ -94,10 +94,3 @@ reason = "held in cfg_clk from the request until the acknowledge falls, and take
 scheme = "qualified"
 from = ["u_registers.read_data"]
 reason = "held in core_clk until the request falls, and taken in cfg_clk only on the synchronised acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_config_port.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flop of the cfg_clk scan chain, which the stitch picks by location, drives scan_out[15]; that port carries data only in shift, where it is timed on cfg_clk"
