@@ -38,6 +38,7 @@ R07       global route   -5.2     -7.9   +8.4     0         -     44,388 (59%)
 R08       detailed route -28.4    -28.4  -27.7    -         0     -
 E02       ECO, routed    +8.7     0      +10.0    -         0     -
 S03       timing only    -54.4    -97.7  +2.5     -         -     -
+S04       sign-off       -54.4    -97.7  +2.5     -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -62,3 +63,5 @@ and before its routing, and the router's DRC count after every net was
 routed again; R08's timing is the ECO's extraction of it. S03 is the
 sign-off command's ``slack`` and ``electrical`` checks alone on the final
 views of E02, at commit ``25b40dd`` (record S03).
+S04 is the full sign-off run on the same views, at commit ``6abc78c``
+(record S04); its DRC column is the routing check's count.

@@ -15,53 +15,32 @@ routed and filled. The flow files that made it are those of commit
 `25b40dd`.
 
 **The block is not signed off.** The frozen RTL has been taken through the
-whole flow to GDS on its final floorplan, through an ECO on the routed
-database, and a full `signoff run` was made on the result (run S02,
-`runs/s02_signoff.rst`), which ended:
+whole flow to GDS on its final floorplan, with this design's wire RC, chain
+15's ports on `cfg_clk`, far registers buffered at the clock tree, a 20 ps
+hold margin at global route and an ECO on the routed database that routes
+every net again (run F01, `runs/f01_reflow.rst`). The full `signoff run` on
+its final views (run S04, `runs/s04_signoff.rst`, at commit `6abc78c`, with
+the flow files of `25b40dd`) ended:
 
-    SIGNOFF FAIL galley_me (not signed off): 24 passed; failed: ir, clocks, electrical; open: slack, constrained; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL galley_me (not signed off): 25 passed; failed: crossings, constrained; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The three failures are pending rows of run S01 that nothing failed under any
-more: the ECO brought the VSS drop to 2.564%, the slew within 320 ps and the
-clock slew to 57.0 ps, and the rows are removed. Two misses stand in
-`signoff/pending`: hold at the fast corner (-2.1 ps on one scan path, on a
-register that the ECO put on a clock buffer of its own), and the unbounded
-path from `scan_in[15]` into chain 15 in `func`. DRC, LVS and the routing
-check pass. The figures of the table below come from that run.
+One miss stands in `signoff/pending`: setup at the slow corner in `func`,
+-54.4 ps on two clock gate enables from `luma_a_valid` (2 of 43,436
+endpoints). Both paths pass one delay cell that the ECO put halfway along
+the port net, which its repair timed without the wire that it drives. Hold
+is met at every corner (+2.5 ps at FF), as are slew, capacitance, clock
+slew (56.2 ps), the static drop (VDD 2.488%), DRC, LVS and the routing
+check. The two failures are stale entries that the new SDC left behind: a
+`[[crossing]]` entry for `scan_out[15]`, removed in `1dcf87c`, and the
+pending row for the `scan_in[15]` crossing, which nothing fails under any
+more and which is removed. The figures of the table below come from S04
+where it names S04.
 
-The flow at HEAD differs from that of `d325fa3`, and its results are not
-signed off: the functional SDC times chain 15's ports on `cfg_clk` (which
-removes the `scan_in[15]` crossing and the sign-off-only SDC), every stage
-estimates wires from this design's extraction (`tech/rc_table.tcl`), the
-grid draws M8 and M9 at 2.0 um, the clock tree stage gives far registers
-their own clock buffers, the repair at global route keeps a 20 ps hold
-margin, and the ECO passes the routed database on when its extraction shows
-nothing to repair, repairs setup when the extraction misses it, and routes
-every signal net again after its repair. Run F01 (`runs/f01_reflow.rst`)
-took it from synthesis to the final views: placement at +93.8 ps, global
-route without overflow at setup -5.2 ps and hold +8.4 ps by its estimate,
-detailed routing (R08) with no violations, the ECO (E02) with 226 new or
-resized cells against R08's extraction (setup -28.4 ps, hold -39.7 ps), its
-full route with no violations, and the final views and GDS. Only the
-timing checks of `signoff` have been run on them (run S03,
-`runs/s03_timing.rst`, at `25b40dd`):
-
-| check | S03 |
-|---|---|
-| setup, `func` | -54.4 ps at SS on 2 endpoints (TNS -97.7 ps); +182.8 ps at TT, +295.7 ps at FF |
-| setup, `shift` | met, +520.4 ps at SS |
-| hold, both modes | met, +2.5 ps at FF, +13.2 ps at TT, +19.1 ps at SS |
-| slew and capacitance | met |
-
-Hold, the miss of S02, is met. The two setup misses run from `luma_a_valid`
-into two clock gate enables through one delay cell that the ECO put on the
-port net, which the ECO timed without its wire (it repairs with no
-parasitics on the nets that it makes). The rest of the command's checks,
-the `--record` run and five of the own checks (port clocks, RC table,
-endpoints, stage margins, idle power) have not been run on these views. The
-SLVT share (4.36%), outline, four-state and scan shift checks pass on them.
-`signoff --early` on a placed database of the same flow files (the CI run
-at `e4424c8`) passes `constrained`, with the crossing gone.
+The ECO now moves each new delay cell to the centre of its loads before
+legalisation, so that the net that it drives is as short as its repair
+timed it (commit `432e4a0`, `doc/backend.rst`). That ECO (run E03) is
+running on R08's routed database at this commit, and its final views have
+not been signed off.
 
 ## RTL freeze and outline
 
@@ -79,31 +58,34 @@ section Outline):
 
 ## Targets
 
-Figures come from the flow files of commit `d325fa3`, the full sign-off run
-S02 on the final views of its ECO database, and the project's own checks on
-the same final views in the same `make signoff` (`doc/checks.rst`).
+The sign-off figures come from run S04 on the final views of F01 (flow files
+of `25b40dd`). The own checks' figures come from the final views that each
+row names: SLVT share, outline, four-state and scan shift were run on F01's
+views; port clocks, idle power, the RC table, endpoints and stage margins
+were last run on the views of S02 (flow files of `d325fa3`), in its
+`make signoff` (`doc/checks.rst`).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | block interval within a row | at most 48 cycles | 48.000 | bench `workload` |
 | cycles a block over whole rows | at most 51.4 | 48.65 | bench `workload` |
-| setup, `func` and `shift`, every corner | met | met, +77.2 ps | S02 `slack` |
-| hold, every corner | met | -2.1 ps at FF on `u_writer_b.write_data[62]/SI` (1 endpoint); +4.6 ps at TT, +15.9 ps at SS | S02 `slack` |
-| slew | Liberty's 320 ps | met | S02 `electrical` |
-| static IR drop per rail | at most 3% | met, VSS 2.564% (17.9 mV) | S02 `ir` |
-| DRC, LVS, routing | clean | clean | S02 `drc`, `lvs`, `routing` |
-| clock slew | 60 ps | met, 57.0 ps | S02 `clocks` |
-| `func` crossings bounded | every crossing | `scan_in[15]` into chain 15 unbounded | S02 `constrained` |
-| full-load power | recorded | 159.82 mW, RAMs included (estimate) | S02 `power` |
-| SLVT share of cells | at most 28% | 4.8% (5,157 of 107,938) | `make physical-check-vt` |
-| starting utilization | 52% | 52.00% | `make physical-check-outline` |
-| clock skew at port registers | within the setup uncertainty | worst 35.5 ps (`tvec`, bar 37); `core_clk` registers 485 to 629 ps at SS | `make physical-check-port-clocks` |
-| idle standard-cell power | at most 15% of full load | 6.76% (2.644 of 39.135 mW at TT, with the final netlist and its extraction; estimate, as the RAMs' views are typical only) | `make idle-power` |
+| setup, `func` and `shift`, every corner | met | -54.4 ps at SS in `func` on 2 clock gate enables; +182.8 ps at TT, +295.7 ps at FF; `shift` +520.4 ps | S04 `slack` |
+| hold, every corner | met | met, +2.5 ps at FF, +13.2 ps at TT, +19.1 ps at SS | S04 `slack` |
+| slew | Liberty's 320 ps | met, worst 314 ps | S04 `electrical` |
+| static IR drop per rail | at most 3% | met, VDD 2.488% (17.4 mV), VSS 2.392% | S04 `ir` |
+| DRC, LVS, routing | clean | clean | S04 `drc`, `lvs`, `routing` |
+| clock slew | 60 ps | met, 56.2 ps | S04 `clocks` |
+| `func` crossings bounded | every crossing | met; the pending row for `scan_in[15]` matches nothing | S04 `constrained` |
+| full-load power | recorded | 161.06 mW, RAMs included (estimate) | S04 `power` |
+| SLVT share of cells | at most 28% | 4.36% (5,161 of 118,356), F01 | `make physical-check-vt` |
+| starting utilization | 52% | 52.00%, F01 | `make physical-check-outline` |
+| clock skew at port registers | within the setup uncertainty | worst 35.5 ps (`tvec`, bar 37); `core_clk` registers 485 to 629 ps at SS; S02's views | `make physical-check-port-clocks` |
+| idle standard-cell power | at most 15% of full load | 6.76% (2.644 of 39.135 mW at TT, with the final netlist and its extraction; estimate, as the RAMs' views are typical only); S02's views | `make idle-power` |
 | pre-route RC against OpenRCX, M2-M7 | within 5% | fails with the platform's table of `d325fa3`: R +55% on M2, C -14% to -49% on every layer; HEAD's flow takes this design's values | `make physical-check-rc` |
 | 1,000 worst endpoints after global route | 95% within 40 ps | 89.9% (median 17.7 ps) | `make physical-check-endpoints` |
 | stage slack less margin against signed-off WNS | within 25 ps | fails: global route 74.3 ps against 77.2 (within), clock tree 43.8 ps (33.4 off), placement -2,341 ps (its log of `d325fa3` counts the `scan_en` paths; HEAD's placement leaves them out) | `make physical-check-stages` |
-| scan shift through every chain | every chain | 16 chains, 19,422 flops, pass | `make scan-shift` |
-| control outputs known after reset, four-state | every output | all seven, pass | `make fourstate` |
+| scan shift through every chain | every chain | 16 chains, 19,422 flops, pass, F01 | `make scan-shift` |
+| control outputs known after reset, four-state | every output | all seven, pass, F01 | `make fourstate` |
 | cells at synthesis | about 50,000, ceiling 100,000 | 93,466 | P04 |
 
 The cell count is nearly twice the plan's. LANES is at its smallest accepted
@@ -119,27 +101,27 @@ full RTL (32 lanes), the testbench with all twelve runs passing, coverage
 (100% of lines and branches) and mutants at the sign-off bars (27 of 30, 16
 of 20, the survivors each shown invisible at the ports in
 `doc/verification.rst`), the four-state reset check, the constraints of both
-modes, and the flow to GDS with an ECO on the routed database. In S02
+modes, and the flow to GDS with an ECO on the routed database. In S04
 `signoff` passes lock, size, design, structure, bench, coverage, equiv,
-crossings, placement, gatesim, mutants, rtl, grid, lvs, parasitics, corners,
-power, drc, macros, exceptions, sdc, routing, goals and record, and its
-`ir`, `electrical` and `clocks` items all pass (their only failures were
-the stale pending rows). Its figures lie within 2% of `runs/signoff.csv`,
-which S01 wrote.
+gatesim, mutants, lvs, drc, rtl, power, grid, electrical, parasitics,
+placement, corners, macros, exceptions, clocks, sdc, ir, routing and goals.
+Its failures of `crossings` and `constrained` are stale entries (a crossing
+entry and a pending row that the new SDC made unnecessary), both removed.
+S04 wrote `runs/signoff.csv` with `--record`, which the next run compares
+against.
 
 Open:
 
 - Setup misses by 54.4 ps at the slow corner on two clock gate enables
-  from `luma_a_valid` (S03). The ECO times its repair with no parasitics on
-  the nets that it makes or splits (its log warns EST-0027, wire load
-  models), so it read +8.7 ps where the final views read -54.4 ps, through
-  one delay cell on the port net. S02's hold miss had the same cause on a
-  new clock net. Two test sessions that gave the changed nets an estimate
-  failed (`runs/s03_timing.rst`), and the fix is still to find. A repair
-  needs another ECO round, about three hours with its full route.
-- The `scan_in[15]` crossing (S02): fixed in HEAD's functional SDC, which
-  times chain 15's ports on `cfg_clk`; the `constrained` check has not been
-  run on that flow's final views.
+  from `luma_a_valid` (S03, S04). The ECO's repair times the nets that it
+  makes without wire and keeps the extracted wire of the net that it
+  splits. It left the delay cell `hold36376` 60 um from its load, where the
+  cell drove 13.3 fF that the repair had seen as 2.2 fF, and read the path
+  at +108 ps. The ECO now moves each new delay cell to the centre of its
+  loads, so that its own net is short; a test session of that ECO, judged
+  by global-route estimates on every net, read the enable at +291 ps where
+  the old placement read -56 ps. The run of that ECO with its full route
+  (E03) and its sign-off have not landed.
 - A full pass of HEAD's flow takes about 8 hours: the repair at global
   route takes about 40 minutes, because it routes again after each delay
   cell, detailed routing 2 hours 26 minutes at a peak of 43.3 GB (R08), and
@@ -158,9 +140,9 @@ Open:
   its clock figures are pessimistic: it reads the RAM clock buffer
   `clkbuf_ram_5` at 361 ps of input slew (F01), where S02's extraction read
   every RAM clock buffer at 120 ps or less.
-- The next full sign-off run must be made with `--record`: the sign-off-only
-  SDC is gone, so the exception count drops from 15 to 14 and other figures
-  move. S03 ran only `slack` and `electrical`, without it.
+- Port clocks, idle power, the RC table, endpoint correlation and stage
+  margins have not been run on F01's final views: the ECO's router, which
+  needs 43 GB, ran beside the end of S04.
 - Own checks that fail on S02's views: the RC table (the platform's values,
   which HEAD's flow replaces with this design's), endpoint correlation
   after global route (89.9% within 40 ps against 95%) and the stage margins
@@ -170,9 +152,9 @@ Open:
 - Placement leaves `scan_en` on a chain of about 46 `BUFx16f` buffers built
   for slew (about 3 ns), which the shift mode at 100 MHz meets; it is not a
   tree.
-- The clock tree has 215 ps of skew at the slow corner, mostly delay chains
-  that balance ungated against gated branches; chains ordered by clock gate
-  halved the hold repair (run C04).
+- The clock tree has 145.6 ps of skew at the slow corner (S04), mostly
+  delay chains that balance ungated against gated branches; chains ordered
+  by clock gate halved the hold repair (run C04).
 - Detailed routing needs 43 GB (R08), so nothing else of size can run
   beside it on a 48 GB machine.
 
