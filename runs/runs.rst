@@ -39,6 +39,8 @@ R08       detailed route -28.4    -28.4  -27.7    -         0     -
 E02       ECO, routed    +8.7     0      +10.0    -         0     -
 S03       timing only    -54.4    -97.7  +2.5     -         -     -
 S04       sign-off       -54.4    -97.7  +2.5     -         0     -
+E03       ECO, routed    +8.7     0      +10.0    -         0     -
+F02       final views    +6.1     0      +3.0     -         -     44,412 (59%)
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -65,3 +67,6 @@ sign-off command's ``slack`` and ``electrical`` checks alone on the final
 views of E02, at commit ``25b40dd`` (record S03).
 S04 is the full sign-off run on the same views, at commit ``6abc78c``
 (record S04); its DRC column is the routing check's count.
+E03 is the ECO on R08's routed database again, with each new delay cell
+moved to the centre of its loads (record E03); F02 is its final views,
+timed by the final stage's own extraction at the slow and fast corners.

@@ -10,9 +10,9 @@ datapath and 6 vector SRAMs.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture is the final database of run F01: the ECO's database (run E02),
-routed and filled. The flow files that made it are those of commit
-`25b40dd`.
+The picture is the final database of run F02: the ECO's database (run E03,
+`runs/e03_eco.rst`), routed and filled. The flow files that made it are
+those of commit `432e4a0`.
 
 **The block is not signed off.** The frozen RTL has been taken through the
 whole flow to GDS on its final floorplan, with this design's wire RC, chain
@@ -38,9 +38,11 @@ where it names S04.
 
 The ECO now moves each new delay cell to the centre of its loads before
 legalisation, so that the net that it drives is as short as its repair
-timed it (commit `432e4a0`, `doc/backend.rst`). That ECO (run E03) is
-running on R08's routed database at this commit, and its final views have
-not been signed off.
+timed it (commit `432e4a0`, `doc/backend.rst`). That ECO (run E03) on
+R08's routed database routed with no violations, and the final stage's own
+extraction reads its final views (F02) at setup +6.1 ps at the slow corner
+and hold +3.0 ps at the fast one, against -50.5 and +4.2 ps for F01. The
+sign-off run on F02 (S05) has not landed.
 
 ## RTL freeze and outline
 
@@ -120,8 +122,10 @@ Open:
   at +108 ps. The ECO now moves each new delay cell to the centre of its
   loads, so that its own net is short; a test session of that ECO, judged
   by global-route estimates on every net, read the enable at +291 ps where
-  the old placement read -56 ps. The run of that ECO with its full route
-  (E03) and its sign-off have not landed.
+  the old placement read -56 ps. That ECO (E03) routed with no
+  violations, and its final views (F02) read setup +6.1 ps and hold +3.0
+  ps by the final stage's extraction; their sign-off run (S05) has not
+  landed.
 - A full pass of HEAD's flow takes about 8 hours: the repair at global
   route takes about 40 minutes, because it routes again after each delay
   cell, detailed routing 2 hours 26 minutes at a peak of 43.3 GB (R08), and
