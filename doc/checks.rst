@@ -448,6 +448,41 @@ On the final views of run F01 (commit ``25b40dd``, record S03) the outline
 and SLVT share checks were run again and pass (52.00% at the start; 5,161 of
 118,356 cells, 4.36%). The other four were not run on those views.
 
+On the final views of run F02 (the ECO E03, flow files of commit
+``432e4a0``) five checks ran beside the sign-off run S05, and the stage
+check after it:
+
+============ ======================== ======== =============================================
+check        database                 result   figures
+============ ======================== ======== =============================================
+outline      ``place.odb``            PASS     as above, 52.00% at the start
+port clocks  ``final.odb``, SPEF      FAIL     mv launch insertion 594.0 ps at slow (bar
+                                               588); worst skew tvec 18.5 ps (bar 37); all
+                                               ``core_clk`` registers 491 to 641 ps
+SLVT share   ``final.odb``            PASS     5,161 of 118,356 cells, 4.36%
+RC table     ``final.odb``            PASS     this design's table against extraction:
+                                               within 1% on M2 to M6, C -4% on M7, clock
+                                               R -5% (bar 5%)
+endpoints    ``route_global.odb``,    FAIL     129 of 1,000 within 40 ps (12.9%), median
+             final views                       64.2 ps, sign-off reading on average 73.7
+                                               ps above global route; WNS -5.2 ps at
+                                               global route and +6.1 ps by the final
+                                               views' own timing
+stages       logs, sign-off report    not yet  run after S05 ends
+============ ======================== ======== =============================================
+
+The port clocks miss is new: the registers that launch ``mv_valid`` and
+``mv_data`` are clocked 11.8 ps later than in S02's views, and their
+latest latency passes the bar that the ``mv`` output budget leaves
+(period 1,250 less budget 625 less uncertainty 37). Sign-off's own port
+skew check passes (52.1 ps against 62.5 in S04). The endpoint figure shows
+that global route, with this design's wire RC, reads the worst setup
+endpoints about 74 ps lower than the final extraction does (median
+difference 64.2 ps, against 17.7 ps in S02's flow): its setup estimate is
+pessimistic by more than the 40 ps window. Its hold estimate errs the other
+way (+8.4 ps at global route against -27.7 ps extracted, run F01), so the
+ECO makes the hold repair.
+
 Scan shift
 ----------
 
@@ -729,6 +764,15 @@ On the final netlist and extraction of run S02 the check passes, at commit
    idle     standard cells    2.644 mW (sequential 0.937, combinational 0.098, clock 1.609), macros 2.836 mW, 374767 of 374767 pins annotated
    workload standard cells   39.135 mW (sequential 14.031, combinational 13.730, clock 11.374), macros 50.300 mW, 374767 of 374767 pins annotated
    IDLE POWER PASS: idle standard-cell power 2.644 mW is 6.76% of full load 39.135 mW (limit 15%)
+
+On the final netlist and extraction of run F02 (the ECO E03, flow files of
+commit ``432e4a0``) it passes at 6.79%:
+
+.. code-block:: text
+
+   idle     standard cells    2.743 mW (sequential 0.937, combinational 0.102, clock 1.704), macros 2.836 mW, 395603 of 395603 pins annotated
+   workload standard cells   40.406 mW (sequential 13.721, combinational 14.672, clock 12.013), macros 50.300 mW, 395603 of 395603 pins annotated
+   IDLE POWER PASS: idle standard-cell power 2.743 mW is 6.79% of full load 40.406 mW (limit 15%)
 
 On run S01's views, at commit ``05d6684``, it read 6.77% (2.643 of 39.059
 mW); the bench took 487 s to build and the whole check 15 minutes on four
