@@ -468,7 +468,9 @@ endpoints    ``route_global.odb``,    FAIL     129 of 1,000 within 40 ps (12.9%)
                                                ps above global route; WNS -5.2 ps at
                                                global route and +6.1 ps by the final
                                                views' own timing
-stages       logs, sign-off report    not yet  run after S05 ends
+stages       logs, sign-off report    FAIL     placement 93.8 ps less 0, 87.7 ps above
+                                               the signed-off 6.1 ps; clock tree -13.1
+                                               and global route -16.3 ps (within 25)
 ============ ======================== ======== =============================================
 
 The port clocks miss is new: the registers that launch ``mv_valid`` and

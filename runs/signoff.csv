@@ -11,11 +11,11 @@ galley_me,core_area_um2,75797
 galley_me,die_area_um2,78260.5
 galley_me,excepted_endpoints,956
 galley_me,exceptions,14
-galley_me,hold_slack_ns,0.002486
+galley_me,hold_slack_ns,0.002819
 galley_me,max_delays_ns,1.25
 galley_me,period_ns,1.25
-galley_me,power_mw,161.061
-galley_me,setup_slack_ns,-0.054433
+galley_me,power_mw,161.059
+galley_me,setup_slack_ns,0.006075
 galley_me,synth_cells,93444
 galley_me,timed_endpoints,87104
-galley_me,wire_length_um,1.14868e+06
+galley_me,wire_length_um,1.14861e+06

@@ -17,32 +17,26 @@ those of commit `432e4a0`.
 **The block is not signed off.** The frozen RTL has been taken through the
 whole flow to GDS on its final floorplan, with this design's wire RC, chain
 15's ports on `cfg_clk`, far registers buffered at the clock tree, a 20 ps
-hold margin at global route and an ECO on the routed database that routes
-every net again (run F01, `runs/f01_reflow.rst`). The full `signoff run` on
-its final views (run S04, `runs/s04_signoff.rst`, at commit `6abc78c`, with
-the flow files of `25b40dd`) ended:
+hold margin at global route (run F01, `runs/f01_reflow.rst`), and an ECO
+on the routed database that moves its delay cells to their loads and
+routes every net again (run E03, `runs/e03_eco.rst`). The full `signoff
+run` on its final views F02 (run S05, `runs/s05_signoff.rst`, at commit
+`dbf5cf7`, with the flow files of `432e4a0`) ended:
 
-    SIGNOFF FAIL galley_me (not signed off): 25 passed; failed: crossings, constrained; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL galley_me (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-One miss stands in `signoff/pending`: setup at the slow corner in `func`,
--54.4 ps on two clock gate enables from `luma_a_valid` (2 of 43,436
-endpoints). Both paths pass one delay cell that the ECO put halfway along
-the port net, which its repair timed without the wire that it drives. Hold
-is met at every corner (+2.5 ps at FF), as are slew, capacitance, clock
-slew (56.2 ps), the static drop (VDD 2.488%), DRC, LVS and the routing
-check. The two failures are stale entries that the new SDC left behind: a
-`[[crossing]]` entry for `scan_out[15]`, removed in `1dcf87c`, and the
-pending row for the `scan_in[15]` crossing, which nothing fails under any
-more and which is removed. The figures of the table below come from S04
-where it names S04.
+Every timing item of `slack` passes: setup +6.1 ps at the slow corner and
+hold +2.8 ps at the fast one, in both modes. The check fails only on the
+pending setup row of S03 and S04, which nothing fails under any more; the
+row is removed and `signoff/pending` is empty. No full run has been made
+since, so the block carries no SIGNOFF PASS yet. The figures of the table
+below come from S05 where it names S05.
 
-The ECO now moves each new delay cell to the centre of its loads before
-legalisation, so that the net that it drives is as short as its repair
-timed it (commit `432e4a0`, `doc/backend.rst`). That ECO (run E03) on
-R08's routed database routed with no violations, and the final stage's own
-extraction reads its final views (F02) at setup +6.1 ps at the slow corner
-and hold +3.0 ps at the fast one, against -50.5 and +4.2 ps for F01. The
-sign-off run on F02 (S05) has not landed.
+The previous full run, S04 (`runs/s04_signoff.rst`), on F01's views,
+missed setup by 54.4 ps on two clock gate enables from `luma_a_valid`,
+behind a delay cell that the ECO had left halfway along the port net and
+timed without the wire that it drove; S05 is the same database after the
+ECO with that cell at its load.
 
 ## RTL freeze and outline
 
@@ -60,34 +54,31 @@ section Outline):
 
 ## Targets
 
-The sign-off figures come from run S04 on the final views of F01 (flow files
-of `25b40dd`). The own checks' figures come from the final views that each
-row names: SLVT share, outline, four-state and scan shift were run on F01's
-views; port clocks, idle power, the RC table, endpoints and stage margins
-were last run on the views of S02 (flow files of `d325fa3`), in its
-`make signoff` (`doc/checks.rst`).
+The sign-off figures come from run S05 on the final views of F02 (flow
+files of `432e4a0`), and the own checks' figures from the same views
+(`doc/checks.rst`), run beside and after S05.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | block interval within a row | at most 48 cycles | 48.000 | bench `workload` |
 | cycles a block over whole rows | at most 51.4 | 48.65 | bench `workload` |
-| setup, `func` and `shift`, every corner | met | -54.4 ps at SS in `func` on 2 clock gate enables; +182.8 ps at TT, +295.7 ps at FF; `shift` +520.4 ps | S04 `slack` |
-| hold, every corner | met | met, +2.5 ps at FF, +13.2 ps at TT, +19.1 ps at SS | S04 `slack` |
-| slew | Liberty's 320 ps | met, worst 314 ps | S04 `electrical` |
-| static IR drop per rail | at most 3% | met, VDD 2.488% (17.4 mV), VSS 2.392% | S04 `ir` |
-| DRC, LVS, routing | clean | clean | S04 `drc`, `lvs`, `routing` |
-| clock slew | 60 ps | met, 56.2 ps | S04 `clocks` |
-| `func` crossings bounded | every crossing | met; the pending row for `scan_in[15]` matches nothing | S04 `constrained` |
-| full-load power | recorded | 161.06 mW, RAMs included (estimate) | S04 `power` |
-| SLVT share of cells | at most 28% | 4.36% (5,161 of 118,356), F01 | `make physical-check-vt` |
-| starting utilization | 52% | 52.00%, F01 | `make physical-check-outline` |
-| clock skew at port registers | within the setup uncertainty | worst 35.5 ps (`tvec`, bar 37); `core_clk` registers 485 to 629 ps at SS; S02's views | `make physical-check-port-clocks` |
-| idle standard-cell power | at most 15% of full load | 6.76% (2.644 of 39.135 mW at TT, with the final netlist and its extraction; estimate, as the RAMs' views are typical only); S02's views | `make idle-power` |
-| pre-route RC against OpenRCX, M2-M7 | within 5% | fails with the platform's table of `d325fa3`: R +55% on M2, C -14% to -49% on every layer; HEAD's flow takes this design's values | `make physical-check-rc` |
-| 1,000 worst endpoints after global route | 95% within 40 ps | 89.9% (median 17.7 ps) | `make physical-check-endpoints` |
-| stage slack less margin against signed-off WNS | within 25 ps | fails: global route 74.3 ps against 77.2 (within), clock tree 43.8 ps (33.4 off), placement -2,341 ps (its log of `d325fa3` counts the `scan_en` paths; HEAD's placement leaves them out) | `make physical-check-stages` |
-| scan shift through every chain | every chain | 16 chains, 19,422 flops, pass, F01 | `make scan-shift` |
-| control outputs known after reset, four-state | every output | all seven, pass, F01 | `make fourstate` |
+| setup, `func` and `shift`, every corner | met | met, +6.1 ps at SS, +201.5 ps at TT, +302.7 ps at FF; `shift` +529.4 ps | S05 `slack` |
+| hold, every corner | met | met, +2.8 ps at FF, +14.0 ps at TT, +21.8 ps at SS | S05 `slack` |
+| slew | Liberty's 320 ps | met, worst 307 ps | S05 `electrical` |
+| static IR drop per rail | at most 3% | met, VDD 2.478% (17.3 mV), VSS 2.392% | S05 `ir` |
+| DRC, LVS, routing | clean | clean | S05 `drc`, `lvs`, `routing` |
+| clock slew | 60 ps | met, 55.6 ps | S05 `clocks` |
+| `func` crossings bounded | every crossing | met | S05 `constrained` |
+| full-load power | recorded | 161.06 mW, RAMs included (estimate) | S05 `power` |
+| SLVT share of cells | at most 28% | 4.36% (5,161 of 118,356) | `make physical-check-vt` |
+| starting utilization | 52% | 52.00% | `make physical-check-outline` |
+| clock skew at port registers | within the setup uncertainty; launch insertion within the output budget's bar | skew met, worst 18.5 ps (`tvec`, bar 37); `mv` launch insertion 594.0 ps at SS against 588, fails | `make physical-check-port-clocks` |
+| idle standard-cell power | at most 15% of full load | 6.79% (2.743 of 40.406 mW at TT, with the final netlist and its extraction; estimate, as the RAMs' views are typical only) | `make idle-power` |
+| pre-route RC against OpenRCX, M2-M7 | within 5% | met: within 1% on M2 to M6, C -4% on M7, clock R -5% | `make physical-check-rc` |
+| 1,000 worst endpoints after global route | 95% within 40 ps | fails, 12.9% (median 64.2 ps; global route reads setup 74 ps low on average) | `make physical-check-endpoints` |
+| stage slack less margin against signed-off WNS | within 25 ps | fails on placement, 93.8 ps against 6.1 (87.7 off); clock tree -13.1 and global route -16.3 ps off, within | `make physical-check-stages` |
+| scan shift through every chain | every chain | 16 chains, 19,422 flops, pass | `make scan-shift` |
+| control outputs known after reset, four-state | every output | all seven, pass | `make fourstate` |
 | cells at synthesis | about 50,000, ceiling 100,000 | 93,466 | P04 |
 
 The cell count is nearly twice the plan's. LANES is at its smallest accepted
@@ -103,64 +94,55 @@ full RTL (32 lanes), the testbench with all twelve runs passing, coverage
 (100% of lines and branches) and mutants at the sign-off bars (27 of 30, 16
 of 20, the survivors each shown invisible at the ports in
 `doc/verification.rst`), the four-state reset check, the constraints of both
-modes, and the flow to GDS with an ECO on the routed database. In S04
-`signoff` passes lock, size, design, structure, bench, coverage, equiv,
-gatesim, mutants, lvs, drc, rtl, power, grid, electrical, parasitics,
-placement, corners, macros, exceptions, clocks, sdc, ir, routing and goals.
-Its failures of `crossings` and `constrained` are stale entries (a crossing
-entry and a pending row that the new SDC made unnecessary), both removed.
-S04 wrote `runs/signoff.csv` with `--record`, which the next run compares
-against.
+modes, and the flow to GDS with an ECO on the routed database. In S05
+`signoff` passes 27 checks: lock, size, design, structure, bench, coverage,
+equiv, gatesim, mutants, lvs, drc, rtl, crossings, grid, power, macros,
+electrical, parasitics, corners, ir, exceptions, constrained, clocks, sdc,
+routing and goals, and every timing item of `slack`. S05 wrote
+`runs/signoff.csv` with `--record`, which the next run compares against.
 
 Open:
 
-- Setup misses by 54.4 ps at the slow corner on two clock gate enables
-  from `luma_a_valid` (S03, S04). The ECO's repair times the nets that it
-  makes without wire and keeps the extracted wire of the net that it
-  splits. It left the delay cell `hold36376` 60 um from its load, where the
-  cell drove 13.3 fF that the repair had seen as 2.2 fF, and read the path
-  at +108 ps. The ECO now moves each new delay cell to the centre of its
-  loads, so that its own net is short; a test session of that ECO, judged
-  by global-route estimates on every net, read the enable at +291 ps where
-  the old placement read -56 ps. That ECO (E03) routed with no
-  violations, and its final views (F02) read setup +6.1 ps and hold +3.0
-  ps by the final stage's extraction; their sign-off run (S05) has not
-  landed.
-- A full pass of HEAD's flow takes about 8 hours: the repair at global
+- No full sign-off run has been made with the stale pending row removed,
+  so the block has no SIGNOFF PASS. S05's only failure is that row.
+- Timing margins are thin: setup +6.1 ps at the slow corner
+  (`u_gradient_a.next_below_limit_q`) and hold +2.8 ps at the fast corner
+  (`u_tvec_input.tail_data[27]`), both set by the ECO's repair margins of
+  5 and 10 ps against its own timing, which reads new nets without wire.
+- Own checks that fail on F02's views: port clocks (the `mv` launch
+  registers' insertion delay is 594.0 ps at the slow corner against the 588
+  ps that the `mv` output budget leaves), endpoint correlation after global
+  route (12.9% within 40 ps; global route reads the worst setup endpoints
+  about 74 ps lower than the extraction), and stage margins (placement's
+  slack less its margin is 87.7 ps above the signed-off WNS).
+- A full pass of the flow takes about 8 hours: the repair at global
   route takes about 40 minutes, because it routes again after each delay
   cell, detailed routing 2 hours 26 minutes at a peak of 43.3 GB (R08), and
-  the ECO's full route 2 hours 16 minutes (E02). Routing only the ECO's
+  the ECO's full route 2 hours 17 minutes (E03). Routing only the ECO's
   changed nets stopped with DRT-1231 on untouched pins twice in E02, after
   1 hour 40 minutes and 2 hours, and was given up.
 - The routed database misses hold by up to 39.7 ps and setup by 28.4 ps by
   the ECO's extraction (R08), where global route's estimate read hold +8.4
   ps and setup -5.2 ps: the estimate after global route is too far from the
   extraction to steer the repairs, and the ECO has to make them.
-- The ECO of E02 again put one clock leaf on a buffer of its own (its bar is
-  58 ps at the slow corner, and the clock slew at typical, which sign-off
-  limits, read 56.5 ps), which is how S02's hold miss arose.
+- The ECO puts one clock leaf on a buffer of its own (its bar is 58 ps at
+  the slow corner, and the clock slew at typical, which sign-off limits,
+  read 56.5 ps before it), which is how S02's hold miss arose.
 - Global route gives clock wires the signal layers' capacitance (0.25 to
   0.35 fF/um on M4 to M6, against 0.197 fF/um extracted on clock nets), so
   its clock figures are pessimistic: it reads the RAM clock buffer
   `clkbuf_ram_5` at 361 ps of input slew (F01), where S02's extraction read
   every RAM clock buffer at 120 ps or less.
-- Port clocks, idle power, the RC table, endpoint correlation and stage
-  margins have not been run on F01's final views: the ECO's router, which
-  needs 43 GB, ran beside the end of S04.
-- Own checks that fail on S02's views: the RC table (the platform's values,
-  which HEAD's flow replaces with this design's), endpoint correlation
-  after global route (89.9% within 40 ps against 95%) and the stage margins
-  (the clock tree's estimate reads 33.4 ps below the signed-off WNS, and
-  placement's log of `d325fa3` counts the `scan_en` paths, which HEAD's
-  placement leaves out).
 - Placement leaves `scan_en` on a chain of about 46 `BUFx16f` buffers built
   for slew (about 3 ns), which the shift mode at 100 MHz meets; it is not a
   tree.
-- The clock tree has 145.6 ps of skew at the slow corner (S04), mostly
+- The clock tree has 144.8 ps of skew at the slow corner (S05), mostly
   delay chains that balance ungated against gated branches; chains ordered
   by clock gate halved the hold repair (run C04).
-- Detailed routing needs 43 GB (R08), so nothing else of size can run
-  beside it on a 48 GB machine.
+- Detailed routing needs 43 GB, so nothing else of size can run beside it
+  on a 48 GB machine: the first route of E03 was killed by the
+  out-of-memory killer when a sign-off run's routing check started beside
+  it.
 
 The design is one flat level, so there is no flat-timing check across a
 hierarchy.
