@@ -42,6 +42,7 @@ S04       sign-off       -54.4    -97.7  +2.5     -         0     -
 E03       ECO, routed    +8.7     0      +10.0    -         0     -
 F02       final views    +6.1     0      +3.0     -         -     44,412 (59%)
 S05       sign-off       +6.1     0      +2.8     -         0     -
+S06       sign-off       +6.1     0      +2.8     -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -73,3 +74,5 @@ moved to the centre of its loads (record E03); F02 is its final views,
 timed by the final stage's own extraction at the slow and fast corners.
 S05 is the full sign-off run on F02's final views, at commit ``dbf5cf7``
 (record S05).
+S06 is the full sign-off run on the same views with the pending file
+empty, at commit ``05be208``: SIGNOFF PASS (record S06).

@@ -14,29 +14,31 @@ The picture is the final database of run F02: the ECO's database (run E03,
 `runs/e03_eco.rst`), routed and filled. The flow files that made it are
 those of commit `432e4a0`.
 
-**The block is not signed off.** The frozen RTL has been taken through the
+**The block is signed off.** The frozen RTL has been taken through the
 whole flow to GDS on its final floorplan, with this design's wire RC, chain
 15's ports on `cfg_clk`, far registers buffered at the clock tree, a 20 ps
 hold margin at global route (run F01, `runs/f01_reflow.rst`), and an ECO
 on the routed database that moves its delay cells to their loads and
 routes every net again (run E03, `runs/e03_eco.rst`). The full `signoff
-run` on its final views F02 (run S05, `runs/s05_signoff.rst`, at commit
-`dbf5cf7`, with the flow files of `432e4a0`) ended:
+run` on its final views F02 with an empty `signoff/pending` (run S06,
+`runs/s06_signoff.rst`, at commit `05be208`, with the flow files of
+`432e4a0`) ended:
 
-    SIGNOFF FAIL galley_me (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS galley_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every timing item of `slack` passes: setup +6.1 ps at the slow corner and
-hold +2.8 ps at the fast one, in both modes. The check fails only on the
-pending setup row of S03 and S04, which nothing fails under any more; the
-row is removed and `signoff/pending` is empty. No full run has been made
-since, so the block carries no SIGNOFF PASS yet. The figures of the table
-below come from S05 where it names S05.
+Setup is met by +6.1 ps at the slow corner and hold by +2.8 ps at the fast
+one, in both modes. The run before it on the same views (S05,
+`runs/s05_signoff.rst`, with `--record`) failed only on a pending row that
+nothing failed under any more, which was then removed; its figures are in
+`runs/signoff.csv`, and S06 matched them (`record`, 22 of 22). The figures
+of the table below come from S05 where it names S05. Some of the project's
+own checks still fail (section What is closed and what is open).
 
 The previous full run, S04 (`runs/s04_signoff.rst`), on F01's views,
 missed setup by 54.4 ps on two clock gate enables from `luma_a_valid`,
 behind a delay cell that the ECO had left halfway along the port net and
-timed without the wire that it drove; S05 is the same database after the
-ECO with that cell at its load.
+timed without the wire that it drove; F02 comes from the same routed
+database through the ECO with that cell at its load.
 
 ## RTL freeze and outline
 
@@ -99,12 +101,11 @@ modes, and the flow to GDS with an ECO on the routed database. In S05
 equiv, gatesim, mutants, lvs, drc, rtl, crossings, grid, power, macros,
 electrical, parasitics, corners, ir, exceptions, constrained, clocks, sdc,
 routing and goals, and every timing item of `slack`. S05 wrote
-`runs/signoff.csv` with `--record`, which the next run compares against.
+`runs/signoff.csv` with `--record`, and S06, with the stale pending row
+removed, passed all 29 checks that apply, `record` among them: SIGNOFF PASS.
 
 Open:
 
-- No full sign-off run has been made with the stale pending row removed,
-  so the block has no SIGNOFF PASS. S05's only failure is that row.
 - Timing margins are thin: setup +6.1 ps at the slow corner
   (`u_gradient_a.next_below_limit_q`) and hold +2.8 ps at the fast corner
   (`u_tvec_input.tail_data[27]`), both set by the ECO's repair margins of
