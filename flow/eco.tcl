@@ -19,6 +19,12 @@ foreach corner {slow typical fast} {
         read_liberty -corner $corner $lib
     }
 }
+# the routed nets take the extraction, and the nets that the repairs below
+# make take the placement estimate, which the wire table gives here ahead of
+# the SPEF: without it the resizer timed its new nets without wire (EST-0027)
+# and left 28 pins over the slew limit at sign-off (run S07).
+kit_restrict
+estimate_parasitics -placement
 foreach corner {slow typical fast} {
     read_spef -corner $corner $build/eco_route.spef
 }
@@ -107,8 +113,11 @@ global_route -start_incremental
 
 # slew and capacitance
 # the repair at global route left some long write-data nets just under the
-# limit by its estimate and over it once extracted (run S01).
-repair_design -slew_margin 10 -cap_margin 10
+# limit by its estimate and over it once extracted (run S01). The new nets
+# are timed by the placement estimate, which read the far pins of run F03's
+# high-fanout nets at 0.4 to 0.6 of their extracted slew, so the margin is
+# 20%.
+repair_design -slew_margin 20 -cap_margin 10
 
 # clock leaves
 # a register that stands far from the rest of its leaf gets the leaf's slew
@@ -163,8 +172,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use $kit(hold_cells)
 
 # delay cells at their loads
-# the repair times the nets that it makes without wire, and keeps the
-# extracted wire of the net that it splits. Where it leaves a delay cell
+# the repair times the nets that it makes by the placement estimate (until
+# run F03 without wire), and keeps the extracted wire of the net that it
+# splits. Where it leaves a delay cell
 # halfway along that net, both halves are timed wrongly: in run S03 the cell
 # hold36376 stood 60 um from its load, drove 13.3 fF at a 313 ps slew
 # where the repair had seen 2.2 fF, and the clock gate enables behind it

@@ -38,7 +38,10 @@ foreach cell $kit(tie_cells) {
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+# wires longer than 150 um get repeaters here: in run F03 a 4-load net of
+# about 240 um read 205 ps of slew by global route's estimate and 388 ps
+# extracted (D03), a gap that no slew margin covers.
+repair_design -max_wire_length 150
 
 # legal placement
 # port buffers start at their pins, over the macro columns, and must travel

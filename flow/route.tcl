@@ -47,12 +47,20 @@ timing route_global
 # With the RC table of run F02 this estimate read R07's database at -26.1 ps
 # of setup where the router's extraction read -28.4 ps (R08), which 5 ps of
 # setup margin covers.
-set setup_margin 5
+#
+# Run F03 (D03): global route read +1.0 ps of setup after its hold repair,
+# which protected no setup margin and spent 52 ps of it, and extraction read
+# -9.1 ps; the hold repair now keeps the setup margin, which is 15 ps. Its
+# estimate read the far pins of high-fanout and long nets at 0.5 to 0.8 of
+# their extracted slew; fanout is now limited to 32 (kit_restrict) and long
+# wires get repeaters, and the slew margin is 25%, which the scan-enable leaf
+# of 23 loads (275 ps estimated, 359 ps extracted) needs.
+set setup_margin 15
 set hold_margin 20
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 150
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $kit(hold_cells)
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
 set_dont_use $kit(hold_cells)
 global_route -start_incremental
 detailed_placement

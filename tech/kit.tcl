@@ -36,6 +36,11 @@ proc kit_restrict {} {
     # keep the platform's.
     global project
     source $project/tech/rc_table.tcl
+    # fanout limit of the flow's repairs (not a sign-off limit): in run F03
+    # the placement's buffers drove 60 to 148 loads each, which the router
+    # joined in long M2/M3 chains; extraction read up to 459 ps of slew at
+    # their far pins where global route's estimate read 263 ps (D03).
+    set_max_fanout 32 [current_design]
 }
 
 # share of standard cells in each Vt flavour, taps and fill left out
