@@ -368,15 +368,17 @@ The check reads the last setup line of each stage's log in
 ============= ============== ===================================== ========
 stage         log            line                                  margin
 ============= ============== ===================================== ========
-placement     ``place.log``  ``place: setup WNS``                  0
-clock tree    ``cts.log``    ``cts: setup WNS``                    10
-global route  ``route.log``  ``route_repaired: setup WNS``, or     5
-                             ``route_global: setup WNS`` when the
-                             stage did not repair
+placement     ``place.log``  ``place: setup WNS``                  160
+clock tree    ``cts.log``    ``cts: setup WNS``                    40
+global route  ``route.log``  the last of                           15
+                             ``route_global: setup WNS``,
+                             ``route_repaired: setup WNS`` and
+                             ``route_repaired_again: setup WNS``
 ============= ============== ===================================== ========
 
-The margin is read from ``set setup_margin`` in ``flow/cts.tcl`` and
-``flow/route.tcl``. Placement repairs no setup and has no margin. The
+The margin is read from ``set setup_margin`` in ``flow/place.tcl``,
+``flow/cts.tcl`` and ``flow/route.tcl``; a stage script that repairs no
+setup has no margin. The
 signed-off WNS is the worst ``setup_slack_func_CORNER_ns`` figure of
 ``build/signoff/full/report.json`` when that report is newer than the final
 views. Until then the check times the final database itself in the signed-off

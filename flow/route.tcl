@@ -68,6 +68,23 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 timing route_repaired
 
+# a second hold round
+# the repair ends at its margin with its new cells where it put them; their
+# legalisation and the routes that follow took the worst hold, a RAM input,
+# from +20.0 to +6.6 ps in run F04, where extraction reads about 8 ps below
+# global route (F03: +10.1 estimated, +2.3 extracted). Below half the margin
+# the repair runs once more on the legal placement.
+if {[worst fast min] < $hold_margin / 2.0} {
+    unset_dont_use $kit(hold_cells)
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
+    set_dont_use $kit(hold_cells)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/route_congestion_repair2.rpt
+    estimate_parasitics -global_routing
+    timing route_repaired_again
+}
+
 report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -format full_clock_expanded -digits 1 > $reports/route_global_setup.rpt
 report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \

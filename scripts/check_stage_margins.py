@@ -16,7 +16,7 @@ WINDOW_PS = float(os.environ.get("STAGE_WINDOW_PS", "25"))
 STAGES = [
     ("placement", "place.log", "flow/place.tcl", r"^place: setup WNS (\S+) ps"),
     ("clock tree", "cts.log", "flow/cts.tcl", r"^cts: setup WNS (\S+) ps at slow"),
-    ("global route", "route.log", "flow/route.tcl", r"^route_(?:global|repaired): setup WNS (\S+) ps at slow"),
+    ("global route", "route.log", "flow/route.tcl", r"^route_(?:global|repaired|repaired_again): setup WNS (\S+) ps at slow"),
 ]
 
 
