@@ -50,6 +50,9 @@ R10       detailed route -9.1     -      +2.3     -         0     -
 E04       ECO, repair    +14.3    0      +10.1    -         -     64 cells changed
 F03       final views    +16.2    0      +2.2     -         0     43,926 (58%)
 S07       sign-off       +14.5    0      +2.2     -         0     -
+P07       placement      +162.2   0      -        -         -     41,179 (54%)
+C09       tree, repair   +88.6    0      +4.7     -         -     43,728 (58%)
+R11       global route   +73.3    0      +6.6     0         -     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -92,3 +95,12 @@ extraction of E04's routed database, after the third routing attempt; its
 DRC column is the router's count.
 S07 is the full sign-off run on F03's final views, with ``--record``: 26
 checks passed and ``electrical`` failed on slew (record S07).
+P07 to R11 are run F04, ``make signoff`` from a clean clone of commit
+``91d55d1`` with the fanout limit, repeaters on long wires and global
+route's new margins (record D03). It was stopped at the start of detailed
+routing: global route's hold repair had reached +20.0 ps and legalisation
+left +6.6 ps at a RAM input, about what extraction takes off (F03: +10.1 ps
+at global route, +2.3 ps extracted). Global route then repaired 587 slew
+violations and 152 long wires by its estimate (856 buffers in 491 nets) and
+left none over the limit; the tree needed 7,776 delay cells for hold against
+F03's 17,255.
