@@ -104,3 +104,8 @@ at global route, +2.3 ps extracted). Global route then repaired 587 slew
 violations and 152 long wires by its estimate (856 buffers in 491 nets) and
 left none over the limit; the tree needed 7,776 delay cells for hold against
 F03's 17,255.
+F05, from a clean clone of ``bc6644c`` with global route's second hold
+round, was stopped during placement, because ``signoff/pending`` of that
+commit still held S07's slew rows, and a row under which nothing fails
+fails the run. F06 is ``make signoff`` from a clean clone of ``42ba22a``,
+whose pending file is empty.

@@ -6,7 +6,7 @@ PHYSICAL_OPENROAD := taskset -c $(PHYSICAL_CPUS) openroad
 PHYSICAL_CHECKS := physical-check-outline physical-check-port-clocks physical-check-vt \
     physical-check-rc physical-check-endpoints physical-check-stages
 
-.PHONY: physical-checks physical-checks-selftest $(PHYSICAL_CHECKS)
+.PHONY: physical-checks physical-checks-selftest integration-figures $(PHYSICAL_CHECKS)
 
 # run NAME COMMAND PREFIX: the full log goes to build/physical_checks, the
 # verdict and any FAIL item to the terminal. Only a PASS line with exit 0 passes.
@@ -46,3 +46,14 @@ physical-checks:
 # each check on a bad input, which it must fail with the expected finding
 physical-checks-selftest:
 	@OPENROAD="$(PHYSICAL_OPENROAD)" tests/physical/selftest.sh
+
+# figures of the integration notes, from the sign-off report, the checks'
+# outputs and one session a corner on the final views
+INTEGRATION_BUILD := $(patsubst %/,%,$(dir $(BUILD)))
+
+integration-figures:
+	@mkdir -p build/integration
+	@OPENROAD="$(PHYSICAL_OPENROAD)" python3 scripts/integration_figures.py $(INTEGRATION_BUILD) \
+	    --out build/integration > build/integration/figures.txt.tmp || { rm -f build/integration/figures.txt.tmp; exit 1; }
+	@mv build/integration/figures.txt.tmp build/integration/figures.txt
+	@echo "integration figures: build/integration/figures.txt"
