@@ -19,12 +19,6 @@ foreach corner {slow typical fast} {
         read_liberty -corner $corner $lib
     }
 }
-# the routed nets take the extraction, and the nets that the repairs below
-# make take the placement estimate, which the wire table gives here ahead of
-# the SPEF: without it the resizer timed its new nets without wire (EST-0027)
-# and left 28 pins over the slew limit at sign-off (run S07).
-kit_restrict
-estimate_parasitics -placement
 foreach corner {slow typical fast} {
     read_spef -corner $corner $build/eco_route.spef
 }
@@ -110,6 +104,16 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# the routed nets keep the extraction, and the nets that the repairs below
+# make take the placement estimate, which is set ahead of the SPEF: without
+# it the resizer timed its new nets without wire (EST-0027) and left 28 pins
+# over the slew limit at sign-off (run S07). Set before the incremental
+# route starts, it stops the repair with EST-0104 (run F06).
+estimate_parasitics -placement
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $build/eco_route.spef
+}
 
 # slew and capacitance
 # the repair at global route left some long write-data nets just under the
