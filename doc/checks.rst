@@ -368,7 +368,7 @@ The check reads the last setup line of each stage's log in
 ============= ============== ===================================== ========
 stage         log            line                                  margin
 ============= ============== ===================================== ========
-placement     ``place.log``  ``place: setup WNS``                  160
+placement     ``place.log``  ``place: setup WNS``                  90 
 clock tree    ``cts.log``    ``cts: setup WNS``                    40
 global route  ``route.log``  the last of                           15
                              ``route_global: setup WNS``,

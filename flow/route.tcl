@@ -55,7 +55,10 @@ timing route_global
 # their extracted slew; fanout is now limited to 32 (kit_restrict) and long
 # wires get repeaters, and the slew margin is 25%, which the scan-enable leaf
 # of 23 loads (275 ps estimated, 359 ps extracted) needs.
-set setup_margin 15
+# With those changes run F06 read +73.2 ps after the repair and +80.3 ps
+# extracted, 7 ps higher, where F03 read 10 ps lower; the margin of 10 ps
+# lies between the two runs.
+set setup_margin 10
 set hold_margin 20
 repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 150
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
