@@ -53,6 +53,12 @@ S07       sign-off       +14.5    0      +2.2     -         0     -
 P07       placement      +162.2   0      -        -         -     41,179 (54%)
 C09       tree, repair   +88.6    0      +4.7     -         -     43,728 (58%)
 R11       global route   +73.3    0      +6.6     0         -     -
+P08       placement      +162.2   0      -        -         -     -
+C10       tree, repair   +88.6    0      +4.7     -         -     -
+R12       global route   +73.2    0      +12.2    0         -     -
+R13       detailed route +80.3    -      +0.1     -         0     -
+E05       ECO, repair    +80.3    0      +10.8    -         -     30 cells changed
+F06       final views    +80.2    -      +4.0     -         0     44,149 (58%)
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -107,5 +113,10 @@ F03's 17,255.
 F05, from a clean clone of ``bc6644c`` with global route's second hold
 round, was stopped during placement, because ``signoff/pending`` of that
 commit still held S07's slew rows, and a row under which nothing fails
-fails the run. F06 is ``make signoff`` from a clean clone of ``42ba22a``,
-whose pending file is empty.
+fails the run. P08 to F06 are run F06, ``make signoff`` from a clean clone
+of ``42ba22a``, whose pending file is empty, continued at ``6fe6814`` after
+its ECO stopped with EST-0104 (record F06). R13's timing is the ECO's
+extraction of the routed database and F06's the final stage's own
+extraction; TNS was not recorded where a dash stands. The machine was shut
+down while F06's views were written, before sign-off, and the build folder
+was lost.

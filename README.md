@@ -80,7 +80,17 @@ with DRT-1231 on pins of untouched nets and its third attempt was started
 by hand, and the flow took 3 hours 53 minutes to the GDS, 2 hours of it in
 the three ECO routing attempts.
 
-`signoff/pending` lists S07's slew misses. The own checks that F02 failed
+Run F06 (`runs/f06_reflow.rst`), `make signoff` with the flow of record
+D03 (fanout limited to 32, repeaters on long wires, global route's slew
+margin 25%), left no slew violation at extraction and reached its final
+views at +80.2 ps of setup and +4.0 ps of hold by its own extraction, but
+the machine was shut down before its sign-off run, and it ran at two
+commits. Its drop from placement to extraction, 82 ps against F03's 189,
+showed that the placement and tree margins of 160 and 40 ps no longer fit
+the stage-margin window; they are now 90, 10 and 10 ps at placement, tree
+and global route (`doc/backend.rst`, section Stage margins).
+
+`signoff/pending` is empty. The own checks that F02 failed
 (`port_clocks`, `endpoints`, `stage_margins`, RC table) pass on F03. The
 `signoff` command passed on F02 (run S06, `runs/s06_signoff.rst`, SIGNOFF
 PASS, 29 checks, at commit `05be208`). `runs/signoff.csv` now holds S07's
