@@ -59,6 +59,13 @@ R12       global route   +73.2    0      +12.2    0         -     -
 R13       detailed route +80.3    -      +0.1     -         0     -
 E05       ECO, repair    +80.3    0      +10.8    -         -     30 cells changed
 F06       final views    +80.2    -      +4.0     -         0     44,149 (58%)
+P09       placement      +162.2   0      -        -         -     -
+C11       tree, repair   +88.6    0      +4.7     -         -     -
+R14       global route   +73.3    0      +20.0    0         -     -
+R15       detailed route +80.9    -      +5.4     -         0     -
+E06       ECO, repair    +80.9    -      +10.4    -         -     28 cells changed
+F07       final views    +80.7    -      +5.6     -         0     44,167 (58%)
+S08       sign-off       +80.7    0      +5.6     -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -120,3 +127,7 @@ extraction of the routed database and F06's the final stage's own
 extraction; TNS was not recorded where a dash stands. The machine was shut
 down while F06's views were written, before sign-off, and the build folder
 was lost.
+P09 to S08 are run F07, ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of ``76dbd95``, one commit, 5 hours 53 minutes: SIGNOFF PASS and
+every own check passing (record F07). R15's timing is the ECO's extraction
+of the routed database.
