@@ -10,91 +10,66 @@ datapath and 6 vector SRAMs.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture is the final database of run F03 (`runs/f03_reflow.rst`),
+The picture is the final database of run F07 (`runs/f07_closing.rst`),
 drawn by `scripts/layout_picture.sh build/flow/final.odb
-runs/final_layout.png F03`: the 22 RAMs, the standard cells coloured by
+runs/final_layout.png F07`: the 22 RAMs, the standard cells coloured by
 unit, and the pins on the die edge, without routing, fill and taps. Logic
 cells that synthesis left without a unit name take the unit of the cells
-around them, so the borders between units are approximate. F03 ran the flow
-files of commit `5bf3ba2`, with the ECO's routing script of `ba1b584`.
+around them, so the borders between units are approximate.
 
 ## Targets
 
-F03 is the current flow (`runs/f03_reflow.rst`); its own checks ran on its
-final views beside its sign-off run S07 (`runs/s07_signoff.rst`), which
-ended `SIGNOFF FAIL galley_me (not signed off): 26 passed; failed:
-electrical` and wrote `runs/signoff.csv`. F02 is the previous flow, with the sign-off figures of run S05 and
-the own checks of `doc/checks.rst`. Slack on paths through the RAMs and
-every power figure rest on the RAMs' typical-only views and are estimates.
+Every figure is from run F07, `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone of commit `76dbd95`: its sign-off run S08 ended `SIGNOFF PASS
+galley_me: 27 passed` and wrote `runs/signoff.csv`, and the own checks of
+`doc/checks.rst` ran on the same final views (`runs/f07_closing.rst`).
+Slack on paths through the RAMs and every power figure rest on the RAMs'
+typical-only views and are estimates.
 
-| target | limit | F03 | F02 | from |
-|---|---|---|---|---|
-| block interval within a row | at most 48 cycles | 48.000 | 48.000 | bench `workload` |
-| cycles a block over whole rows | at most 51.4 | 48.65 | 48.65 | bench `workload` |
-| setup, `func` and `shift`, every corner | met | met, +14.5 ps at SS, +270.8 ps at FF | +6.1 ps at SS, +201.5 at TT, +302.7 at FF; `shift` +529.4 | S07 and S05 `slack` |
-| hold, every corner | met | met, +2.2 ps at FF, +30.0 ps at SS | +2.8 ps at FF, +14.0 at TT, +21.8 at SS | S07 and S05 `slack` |
-| slew | Liberty's 320 ps | fails, 28 pins over at SS (worst 341.5 ps), 36 at FF | worst 307 ps | S07 and S05 `electrical` |
-| static IR drop per rail | at most 3% | met, 2.388% (16.7 mV) | VDD 2.478%, VSS 2.392% | S07 and S05 `ir` |
-| DRC, LVS, routing | clean | clean | clean | S05, S07 |
-| clock slew | 60 ps | met, 52.7 ps; skew 131.3 ps and latency 451.2 ps at SS | 55.6 ps; skew 144.8 ps, latency 503.3 ps | S07 and S05 `clocks` |
-| full-load power | recorded | 159.73 mW with RAMs (estimate) | 161.06 mW with RAMs (estimate) | S05 `power`, `make idle-power` |
-| SLVT share of cells | at most 28% | 4.50% (5,158 of 114,639) | 4.36% | `make physical-check-vt` |
-| starting utilization | 52% | 52.00% | 52.00% | `make physical-check-outline` |
-| die area, outline fixed at RTL freeze | at most 78,261 um2 | 78,261 um2 | 78,261 um2 | `doc/floorplan.rst` |
-| clock skew at port registers, `mv` launch insertion | skew within 37 ps, insertion within 588 ps at SS | pass: skew 21.8 ps (`tvec`), `mv` 503.7 ps | fail: `mv` 594.0 ps | `make physical-check-port-clocks` |
-| idle standard-cell power | at most 15% of full load | pass, 6.28% (2.453 of 39.052 mW, estimate) | 6.79% | `make idle-power` |
-| pre-route RC against OpenRCX, M2-M7 | within 5% | pass, within 3% on every layer and clock | fail, 24 to 72% high in capacitance (D01) | `make physical-check-rc` |
-| 1,000 worst endpoints after global route | 95% within 40 ps | pass, 97.0% (median 12.7 ps) | fail, 12.9% | `make physical-check-endpoints` |
-| stage slack less margin against signed-off WNS | within 25 ps | pass: placement 20.0, tree 13.4, global route -4.0 ps against S07's +14.5 ps (5.5, 1.1 and 18.5 ps off) | fail, placement 87.7 ps off | `make physical-check-stages` |
-| scan shift through every chain | every chain | pass, 16 chains, 19,422 flops | pass | `make scan-shift` |
-| control outputs known after reset, four-state | every output | pass, all seven | pass | `make fourstate` |
-| cells at synthesis | about 50,000, ceiling 100,000 | 93,444 | 93,466 | `size` |
+| target | limit | F07 | from |
+|---|---|---|---|
+| block interval within a row | at most 48 cycles | 48.000 | bench `workload` |
+| cycles a block over whole rows | at most 51.4 | 48.65 | bench `workload` |
+| setup, `func` and `shift`, every corner | met | met, +80.7 ps at SS, +249.6 at TT, +325.6 at FF; `shift` +442.6 at SS | S08 `slack` |
+| hold, every corner | met | met, +5.6 ps at FF, +11.9 at TT, +14.1 at SS | S08 `slack` |
+| slew | Liberty's 320 ps | met | S08 `electrical` |
+| static IR drop per rail | at most 3% | met, 2.387% (16.7 mV) | S08 `ir` |
+| DRC, LVS, routing | clean | clean | S08 |
+| clock slew | 60 ps | met, 57.7 ps; skew 95.6 ps and latency 444.1 ps at SS | S08 `clocks` |
+| full-load power | recorded | 159.82 mW with RAMs (estimate) | S08 `power` |
+| SLVT share of cells | at most 28% | 4.46% (5,168 of 115,903) | `make physical-check-vt` |
+| starting utilization | 52% | 52.00% | `make physical-check-outline` |
+| die area, outline fixed at RTL freeze | at most 78,261 um2 | 78,260 um2 | S08 `design` |
+| clock skew at port registers, `mv` launch insertion | skew within 37 ps, insertion within 588 ps at SS | pass: skew 31.9 ps (`tvec`, FF), `mv` 510.7 ps | `make physical-check-port-clocks` |
+| idle standard-cell power | at most 15% of full load | pass, 6.27% (2.452 of 39.127 mW, estimate) | `make idle-power` |
+| pre-route RC against OpenRCX, M2-M7 | within 5% | pass, within 4% on every layer and clock | `make physical-check-rc` |
+| 1,000 worst endpoints after global route | 95% within 40 ps | pass, 97.2% (median 13.2 ps) | `make physical-check-endpoints` |
+| stage slack less margin against signed-off WNS | within 25 ps | pass: placement 72.2, tree 78.6, global route 63.3 ps against +80.7 ps (8.5, 2.1 and 17.4 ps off) | `make physical-check-stages` |
+| scan shift through every chain | every chain | pass, 16 chains, 19,422 flops | `make scan-shift` |
+| control outputs known after reset, four-state | every output | pass, all seven | `make fourstate` |
+| cells at synthesis | about 50,000, ceiling 100,000 | 93,444 | S08 `size` |
+| `make signoff` from a clean checkout | within 5 hours | missed, 5 h 53 min | `runs/f07_closing.rst` |
 
 The cell count is nearly twice the plan's. LANES is at its smallest accepted
 value, 32, so the count was not brought nearer 50,000
-(`doc/microarchitecture.rst`, section Size). Power figures rest on the RAMs'
-typical-only views and are estimates.
+(`doc/microarchitecture.rst`, section Size).
 
 ## Status
 
-**The block is not signed off.** The specification signs it off when one
-`make signoff` from a clean checkout gives SIGNOFF PASS and every own check
-passes, and that has not happened yet.
+**`make signoff` gives SIGNOFF PASS and every own check passes** (run F07,
+one commit, clean clone, `signoff/pending` empty). The closure still misses
+its time target: the run took 5 hours 53 minutes against 5 hours, because
+the ECO had to buffer one clock leaf (61.2 ps at typical against 60) and
+its routing of 58 nets stopped twice with DRT-1231 on pins of untouched
+nets, about 45 minutes an attempt. Release 1.0 (`signoff run
+signoff/galley_me.toml --release`) has not been run on F07's views.
 
-Run F03, the flow after the findings of records D01 and D02, went from a
-clean clone to its final views and GDS: the RC table fitted with coupling
-counted once, stage margins derived from it, a `scan_en` buffer tree,
-`ICGx4` root clock gates, a router on 14 threads (62 minutes against 2
-hours 26 for F01), and an ECO that routes only its changed nets. On F03's
-final views every own check that has run passes: scan shift, four-state,
-idle power (6.28%), outline, port clocks (`mv` launch insertion 503.7 ps
-against 588), SLVT (4.50%), RC table (within 3%) and endpoints (97.0%
-within 40 ps). The views check passes on F03 too. Its sign-off run S07 met setup
-(+14.5 ps at SS) and hold (+2.2 ps at FF) in both modes and passed 26
-checks, DRC, LVS, routing, IR (2.388%) and clocks among them, but failed
-`electrical` on slew: 28 pins at SS over the 320 ps limit, worst 341.5 ps,
-on nets that the ECO timed without wire. The stage-margin check passes on
-S07's report, so every own check passes on F03.
-F03 is not the closing run either way: its ECO's routing stopped twice
-with DRT-1231 on pins of untouched nets and its third attempt was started
-by hand, and the flow took 3 hours 53 minutes to the GDS, 2 hours of it in
-the three ECO routing attempts.
-
-Run F06 (`runs/f06_reflow.rst`), `make signoff` with the flow of record
-D03 (fanout limited to 32, repeaters on long wires, global route's slew
-margin 25%), left no slew violation at extraction and reached its final
-views at +80.2 ps of setup and +4.0 ps of hold by its own extraction, but
-the machine was shut down before its sign-off run, and it ran at two
-commits. Its drop from placement to extraction, 82 ps against F03's 189,
-showed that the placement and tree margins of 160 and 40 ps no longer fit
-the stage-margin window; they are now 90, 10 and 10 ps at placement, tree
-and global route (`doc/backend.rst`, section Stage margins).
-
-`signoff/pending` is empty. The own checks that F02 failed
-(`port_clocks`, `endpoints`, `stage_margins`, RC table) pass on F03. The
-`signoff` command passed on F02 (run S06, `runs/s06_signoff.rst`, SIGNOFF
-PASS, 29 checks, at commit `05be208`). `runs/signoff.csv` now holds S07's
-figures, from F03.
+The flow is that of record D03 (fanout limited to 32, repeaters on long
+wires, global route's slew margin 25%) with the setup margins derived from
+run F06 (`runs/f06_reflow.rst`): 90, 10 and 10 ps at placement, tree and
+global route (`doc/backend.rst`, section Stage margins). The integration
+notes (`doc/integration.rst`) still take their figures from run F02 and
+have not been refreshed from F07.
 
 ## Hand-off
 
@@ -141,38 +116,31 @@ survivors each shown invisible at the ports in `doc/verification.rst`), the
 four-state reset check, the constraints of both modes, the flow to GDS with
 an ECO on the routed database, the hand-off views with their check
 (`make views`, `make views-check`, 192 port arcs within 0.5 ps and 4 ps on
-F02), the integration notes (`doc/integration.rst`), and CI with its parts
-side by side. On F03's final views every own check passes: RC table,
-endpoints, stage margins, port clocks, SLVT, outline, idle power, scan
-shift, four-state and the views check.
+F07), the integration notes (`doc/integration.rst`, figures of F02), and CI
+with its parts side by side (21 min 17 s from a clean clone of `76dbd95`
+with an empty HOME on five cores beside a flow run). Run F07, one
+`make signoff` from a clean clone, gives SIGNOFF PASS (S08) and every own
+check passes on its final views: RC table, endpoints, stage margins, port
+clocks, SLVT, outline, idle power, scan shift, four-state and the views
+check.
 
 Open:
 
-- F03's sign-off run S07 fails `electrical` on slew (28 pins at SS, worst
-  341.5 ps), which needs another ECO round or a slew repair before routing
-  that leaves the ECO nothing to do.
-- The ECO's routing of its changed nets passes over the whole die (about
-  17 minutes for iteration 0 with 122 nets to route, about 40 minutes an
-  attempt), and the router stopped it with DRT-1231 on pins of nets that
-  the ECO did not touch, 0.8 to 32 um from any changed net, twice in F03
-  (three pins, then one more) as in E02. Each named pin costs another
-  attempt, so a `make signoff` that needs an ECO does not fit a working
-  session with certainty. A flow that leaves the ECO nothing to repair
-  would take about 1 hour 55 minutes to the GDS.
-- F03's ECO had to repair because extraction found 37 nets over the 320 ps
-  slew limit (up to 459 ps on an 89-pin net of a placement buffer) that
-  global route had read within its 10% margin, and setup 9.1 ps below the
-  global route's +1.0 ps on `mv_ready`, where the hold repair at global
-  route had spent the setup margin.
-- Hold at the fast corner is thin on F03 (+2.2 ps by the final stage's
-  extraction), as on F02.
-- The clock tree still balances the 834 ungated registers with chains of
-  11 delay buffers (review finding R30), and the RAM clock buffers land 13
-  to 26 ps before their registers' median with the corrected table (R33).
-  The latency spread is 172 ps at the slow corner by the tree's estimate.
-- Detailed routing peaked at 46.3 GB of the machine's 47 on 14 threads, so
-  nothing else may run beside it.
-- Release 1.0 waits for the closing `make signoff`.
+- `make signoff` takes 5 hours 53 minutes (F07) against 5 hours. The ECO
+  routes only its changed nets, but each attempt costs 40 to 48 minutes at
+  about 47 GB, and DRT-1231 on pins of untouched nets costs another attempt
+  each time (two in F07). The tree's far-register bar (52 ps at slow by
+  the placement estimate) let a clock pin reach 61.2 ps at typical once
+  routed, which alone made the ECO necessary.
+- Hold at the fast corner is thin: +5.6 ps (S08).
+- The clock tree still balances the ungated registers with delay chains
+  (review finding R30), and the RAM clock taps land 11 to 30 ps before
+  their registers' median by the tree's estimate (R33).
+- Detailed routing and the ECO's routing peak at about 47 GB of the
+  machine's 47, so nothing else may run beside them.
+- The integration notes carry F02's figures; `make integration-figures`
+  writes F07's, which were not yet entered.
+- Release 1.0 has not been run.
 
 The design is one flat level, so there is no flat-timing check across a
 hierarchy.
