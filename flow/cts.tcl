@@ -153,10 +153,14 @@ estimate_parasitics -placement
 # to add buffers after routing (run E01). Here, before routing, such
 # registers of one leaf within 10 um of the first of them share a buffer at
 # their centre; one buffer for all of a leaf's far registers left those at
-# opposite ends of the leaf at up to 98 ps by the estimate. The limit binds at
-# typical and the slow corner reads about 7% more; the bar is the slow
-# figure less a tenth for what routing adds.
-set clock_slew_bar 52.0
+# opposite ends of the leaf at up to 98 ps by the estimate. The limit of 60
+# ps binds at typical, and extraction reads the far pins higher than this
+# slow placement estimate: u_writer_b.write_data[98]/CLK 63.4 ps at typical
+# against 51.2 estimated (run F06, 1.24 times), and a pin of run F07 61.2 ps
+# against at most 52 (1.18 times or more). Either sent the routed database
+# to the ECO and its routing. The bar takes 1.3 times, so that a pin just
+# under it lands near 58 ps at typical.
+set clock_slew_bar 45.0
 set reach [expr {10 * $microns}]
 # groups of {net x y pins}
 set groups {}
