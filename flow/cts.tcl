@@ -162,51 +162,60 @@ estimate_parasitics -placement
 # under it lands near 58 ps at typical.
 set clock_slew_bar 45.0
 set reach [expr {10 * $microns}]
-# groups of {net x y pins}
-set groups {}
-foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $clock_slew_bar} {
-        continue
-    }
-    set net [get_full_name [get_nets -of_objects $pin]]
-    lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
-    set found -1
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-        lassign [lindex $groups $i] gnet gx gy gpins
-        if {$gnet eq $net && abs($gx - $px) + abs($gy - $py) <= $reach} {
-            set found $i
-            break
-        }
-    }
-    if {$found < 0} {
-        lappend groups [list $net $px $py [list $pin]]
-    } else {
-        lset groups $found 3 [concat $gpins [list $pin]]
-    }
-}
+# a buffer's input joins the leaf net at its group's centre, which can
+# lengthen the wire to the leaf's other registers: with one pass, 14 buffers
+# on 8 leaves left u_writer_b.write_data[77] at 50.3 ps (run F08, stopped
+# after the tree). The step therefore runs again on what is still over the
+# bar, at most four passes.
 set leaf 0
 set far {}
-foreach group $groups {
-    lassign $group net gx gy pins
-    dict set far $net 1
-    set x 0
-    set y 0
-    foreach pin $pins {
+for {set pass 1} {$pass <= 4} {incr pass} {
+    # groups of {net x y pins}
+    set groups {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $clock_slew_bar} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
         lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
-        incr x $px
-        incr y $py
+        set found -1
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] gnet gx gy gpins
+            if {$gnet eq $net && abs($gx - $px) + abs($gy - $py) <= $reach} {
+                set found $i
+                break
+            }
+        }
+        if {$found < 0} {
+            lappend groups [list $net $px $py [list $pin]]
+        } else {
+            lset groups $found 3 [concat $gpins [list $pin]]
+        }
     }
-    set count [llength $pins]
-    set location [list [expr {double($x) / $count / $microns}] [expr {double($y) / $count / $microns}]]
-    insert_buffer -load_pins $pins -buffer_cell $kit(clock_root) -location $location \
-        -buffer_name clkbuf_far_$leaf -net_name clknet_far_$leaf
-    incr leaf
-}
-puts "cts: $leaf buffers for the registers over $clock_slew_bar ps at slow on [dict size $far] clock leaves"
-if {$leaf} {
+    if {![llength $groups]} {
+        break
+    }
+    foreach group $groups {
+        lassign $group net gx gy pins
+        dict set far $net 1
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
+            incr x $px
+            incr y $py
+        }
+        set count [llength $pins]
+        set location [list [expr {double($x) / $count / $microns}] [expr {double($y) / $count / $microns}]]
+        insert_buffer -load_pins $pins -buffer_cell $kit(clock_root) -location $location \
+            -buffer_name clkbuf_far_$leaf -net_name clknet_far_$leaf
+        incr leaf
+    }
+    puts "cts: pass $pass, [llength $groups] buffers for the registers over $clock_slew_bar ps at slow"
     detailed_placement -max_displacement {60 60}
     estimate_parasitics -placement
 }
+puts "cts: $leaf buffers for the registers over $clock_slew_bar ps at slow on [dict size $far] clock leaves"
 set worst_clock_slew 0.0
 foreach pin [all_registers -clock_pins] {
     set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
