@@ -74,10 +74,12 @@ timing route_repaired
 # a second hold round
 # the repair ends at its margin with its new cells where it put them; their
 # legalisation and the routes that follow took the worst hold, a RAM input,
-# from +20.0 to +6.6 ps in run F04, where extraction reads about 8 ps below
-# global route (F03: +10.1 estimated, +2.3 extracted). Below half the margin
-# the repair runs once more on the legal placement.
-if {[worst fast min] < $hold_margin / 2.0} {
+# from +20.0 to +6.6 ps in run F04. Extraction reads 8 to 15 ps below global
+# route (F03 +10.1 to +2.3, F06 +12.2 to +0.1, F07 +20.0 to +5.4), so a
+# first round that ends at +10.7 ps (run F09, stopped before detailed
+# routing) would leave the ECO a hold repair. Below the margin the repair
+# runs once more on the legal placement.
+if {[worst fast min] < $hold_margin} {
     unset_dont_use $kit(hold_cells)
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
     set_dont_use $kit(hold_cells)
