@@ -167,13 +167,100 @@ set reach [expr {10 * $microns}]
 # on 8 leaves left u_writer_b.write_data[77] at 50.3 ps (run F08, stopped
 # after the tree). The step therefore runs again on what is still over the
 # bar, at most four passes.
+
+# the registers at the ports stay on their leaves. A far buffer adds a stage
+# of insertion, and it put mv_data[33] and mv_data[35] 35 ps behind the rest
+# of the mv interface, 52.6 ps of skew against the port clock bar of 37 ps
+# (run F10).
+set port_registers {}
+foreach {inputs outputs} {
+    {luma_a_valid luma_a_data[*]} {luma_a_ready}
+    {luma_b_valid luma_b_data[*]} {luma_b_ready}
+    {tvec_valid tvec_data[*]} {tvec_ready}
+    {mv_ready} {mv_valid mv_data[*]}
+    {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]} {cfg_ack cfg_rdata[*]}
+} {
+    foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+        foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_register_clock==1"] {
+            dict set port_registers [get_full_name $clock_pin] 1
+        }
+    }
+    foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
+        if {[get_property $pin is_register_clock]} {
+            dict set port_registers [get_full_name $pin] 1
+        }
+    }
+}
+
+# a port register far from its leaf moves to the leaf of the same branch
+# whose registers stand nearest it. mv_data[33] and mv_data[35] hung 67 um
+# east of a sequencer leaf, beside the leaf of the other mv registers.
+proc clock_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set branches {}
+set seen {}
+foreach pin [all_registers -clock_pins] {
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
+        dict lappend branches [clock_root $net] $net
+    }
+}
+set moved 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_bar || ![dict exists $port_registers [get_full_name $pin]]} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set own [$iterm getNet]
+    set here [centre $inst]
+    set best ""
+    foreach net [dict get $branches [clock_root $own]] {
+        if {$net eq $own} {
+            continue
+        }
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal]} {
+                set gap [distance [centre [$sink getInst]] $here]
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $net
+                    set best_gap $gap
+                }
+            }
+        }
+    }
+    if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "cts: %s from %s to %s, %.1f um from its nearest register" [get_full_name $pin] \
+            [$own getName] [$best getName] [expr {double($best_gap) / $microns}]]
+        incr moved
+    }
+}
+if {$moved} {
+    estimate_parasitics -placement
+}
+puts "cts: [dict size $port_registers] port registers kept on their leaves, $moved moved to a nearer leaf"
 set leaf 0
 set far {}
 for {set pass 1} {$pass <= 4} {incr pass} {
     # groups of {net x y pins}
     set groups {}
     foreach pin [all_registers -clock_pins] {
-        if {[get_property $pin slew_max] <= $clock_slew_bar} {
+        if {[get_property $pin slew_max] <= $clock_slew_bar || [dict exists $port_registers [get_full_name $pin]]} {
             continue
         }
         set net [get_full_name [get_nets -of_objects $pin]]
@@ -217,10 +304,16 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "cts: $leaf buffers for the registers over $clock_slew_bar ps at slow on [dict size $far] clock leaves"
 set worst_clock_slew 0.0
+set worst_port_slew 0.0
 foreach pin [all_registers -clock_pins] {
-    set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+    set slew [get_property $pin slew_max]
+    set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
+    if {[dict exists $port_registers [get_full_name $pin]]} {
+        set worst_port_slew [expr {max($worst_port_slew, $slew)}]
+    }
 }
-puts [format "cts: worst register clock slew %.1f ps at slow, estimated" $worst_clock_slew]
+puts [format "cts: worst register clock slew %.1f ps at slow, estimated, %.1f ps at the port registers" \
+    $worst_clock_slew $worst_port_slew]
 
 foreach {inst target} $ram_targets {
     set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]

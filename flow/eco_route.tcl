@@ -7,6 +7,7 @@ file mkdir $reports
 # with nothing to repair, the routed database is the ECO's result
 if {[file exists $build/eco_nothing_to_repair]} {
     file copy -force $build/route.odb $build/eco.odb
+    file mtime $build/eco.odb [clock seconds]
     puts "eco route: nothing repaired, route.odb taken as it is"
     exit 0
 }
