@@ -66,6 +66,17 @@ R15       detailed route +80.9    -      +5.4     -         0     -
 E06       ECO, repair    +80.9    -      +10.4    -         -     28 cells changed
 F07       final views    +80.7    -      +5.6     -         0     44,167 (58%)
 S08       sign-off       +80.7    0      +5.6     -         0     -
+C12       tree, stopped  -        -      -        -         -     -
+P10       placement      +162.2   0      -        -         -     -
+C13       tree, repair   +88.6    0      +4.7     -         -     -
+R16       global route   +74.3    -      +10.7    -         -     -
+P11       placement      +162.2   0      -        -         -     -
+C14       tree, repair   +88.6    0      +4.7     -         -     -
+R17       global route   +74.9    -      +20.0    -         -     -
+R18       detailed route +73.9    -      +5.8     -         0     -
+E07       ECO            +73.9    -      +5.8     -         -     nothing to repair
+F10       final views    +73.9    -      +5.1     -         0     44,161 (58%)
+S09       sign-off       +73.9    0      +6.9     -         1     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -131,3 +142,13 @@ P09 to S08 are run F07, ``make signoff SIGNOFF_FLAGS=--record`` from a
 clean clone of ``76dbd95``, one commit, 5 hours 53 minutes: SIGNOFF PASS and
 every own check passing (record F07). R15's timing is the ECO's extraction
 of the routed database.
+C12 is run F08, from a clean clone of ``510b802`` with the tree's
+far-register bar at 45 ps; it was stopped during global route, because one
+pass of far buffers left a register at 50.3 ps by the estimate. P10 to R16
+are run F09, from a clean clone of ``2d306e2`` (far-register step in
+passes); it was stopped after global route, whose single hold round had
+ended at +10.7 ps. P11 to S09 are run F10, ``make signoff`` from a clean
+clone of ``77b713a``, which reached its views in 2 hours without an ECO
+repair (record F10). R18's and E07's timing is the ECO's extraction of the
+routed database, F10's the final stage's own. TNS was not recorded where a
+dash stands.
