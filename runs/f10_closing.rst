@@ -164,8 +164,11 @@ The drc and routing failures are one place: the line ends of ``net11577``
 (the next M3 track, x = 116.001 um, starting at y = 59.319 um) meet
 diagonally closer than 20 nm. The router's last iteration counted no
 violation, and the deck checks a fifth of the die's 10 um windows, so other
-such pairs may stand where it did not look. The cause in the router and
-the repair are not found yet; F07's sign-off found none.
+such pairs may stand where it did not look. Sign-off's routing check found
+the pair with the router's own ``drt::check_drc`` over strips of the final
+database, so running that check on ``route.odb`` in the flow, and clearing
+and routing again the nets that it names as the ECO does for DRT-1231, is
+the repair to try next. F07's sign-off found no such pair.
 
 Own checks
 ~~~~~~~~~~

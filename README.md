@@ -70,7 +70,7 @@ that removed F07's ECO routing: the tree's far-register bar at 45 ps in up
 to four passes, and global route's second hold round below its whole 20 ps
 margin. F10's flow reached the views in 2 hours with nothing for the ECO to
 repair (register clock slew 54.0 ps at typical, hold +5.8 ps extracted).
-Its sign-off failed twice over:
+Its sign-off failed for two reasons:
 
 - the far-register step had given two `mv` output registers a buffer of
   their own, 35 ps behind the rest of the interface, so the port skew
