@@ -93,8 +93,10 @@ and the own port clock check with their figures. They come out before the
 next closing run, because a row under which nothing fails fails the run.
 Release 1.0 has not been run.
 
-The integration notes (`doc/integration.rst`) still take their figures from
-run F02; F07's build, which passed, was lost with the machine.
+The integration notes (`doc/integration.rst`) take their figures from F10
+and S09, written by `make integration-figures` on F10's build; F07's build,
+which passed, was lost with the machine. They will change with the next
+closing run.
 
 ## Hand-off
 
@@ -141,7 +143,7 @@ survivors each shown invisible at the ports in `doc/verification.rst`), the
 four-state reset check, the constraints of both modes, the flow to GDS with
 an ECO on the routed database, the hand-off views with their check
 (`make views`, `make views-check`, 192 port arcs within 0.5 ps and 4 ps on
-F07), the integration notes (`doc/integration.rst`, figures of F02), and CI
+F07), the integration notes (`doc/integration.rst`, figures of F10), and CI
 with its parts side by side (23 min 50 s from a clean clone of `510b802`
 with an empty HOME on five cores beside a flow run). Run F07, one
 `make signoff` from a clean clone of `76dbd95`, gave SIGNOFF PASS (S08) and
