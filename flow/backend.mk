@@ -6,6 +6,11 @@
 BACKEND_CPUS ?= 0-7
 ROUTER_CPUS ?= 0-13
 
+# the router's checker runs over the routed database with these two grids
+# (um), whose tile edges meet only on the die's own edges (2,400 and 3,070
+# database units have a least common multiple of 737 um)
+ROUTE_CHECK_GRIDS := 2.4 3.07
+
 # each stage's wall time (s) and peak memory (kB) are appended here
 STAGE_TIMES := $(LOGS)/stage_times.tsv
 
@@ -45,11 +50,22 @@ $(BUILD)/route.odb: $(BUILD)/detail.inputs
 	$(call backend_run,detail,flow/detail_route.tcl,$(ROUTER_CPUS))
 	@grep 'Total wire length' $(LOGS)/detail.log | tail -n 1
 
-# the ECO runs in three sessions: extraction, repair with the timing views,
-# and detailed routing without them. When the extraction shows nothing to
-# repair, the routed database is taken as it is.
-$(eval $(call inputs,eco,$(BUILD)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/route_common.tcl constraints/galley_me_func.sdc $(STAGE_SCRIPTS)))
+# the ECO runs in four sessions: the router's checker, extraction, repair
+# with the timing views, and detailed routing without them. When the
+# extraction shows nothing to repair and the checker names no net, the routed
+# database is taken as it is.
+$(eval $(call inputs,eco,$(BUILD)/route.odb flow/route_check.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/route_common.tcl constraints/galley_me_func.sdc $(STAGE_SCRIPTS)))
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	@mkdir -p $(LOGS)
+	@for grid in $(ROUTE_CHECK_GRIDS); do \
+	    echo "route_check_$$grid: flow/route_check.tcl"; \
+	    ROUTE_CHECK_GRID=$$grid /usr/bin/time -a -o $(STAGE_TIMES) -f "route_check_$$grid\t%e\t%M" taskset -c $(BACKEND_CPUS) $(OPENROAD) flow/route_check.tcl \
+	        > $(LOGS)/route_check_$$grid.log 2>&1 || { tail -n 30 $(LOGS)/route_check_$$grid.log; exit 1; }; \
+	    grep '^route check' $(LOGS)/route_check_$$grid.log; \
+	    sort -u $(BUILD)/route_check_nets_$$grid.txt > $(BUILD)/route_check_nets_$$grid.sorted; \
+	done
+	@set -- $(ROUTE_CHECK_GRIDS); comm -12 $(BUILD)/route_check_nets_$$1.sorted $(BUILD)/route_check_nets_$$2.sorted > $(BUILD)/route_check_nets.txt
+	@echo "route check: $$(wc -l < $(BUILD)/route_check_nets.txt) nets named by both grids, to be routed again"
 	$(call backend_run,eco_extract,flow/eco_extract.tcl)
 	$(call backend_run,eco,flow/eco.tcl)
 	@grep '^eco' $(LOGS)/eco.log

@@ -4,25 +4,58 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-# with nothing to repair, the routed database is the ECO's result
+# the nets that the router's checker named on route.odb (route_check.tcl)
+set checked_nets {}
+set handle [open $build/route_check_nets.txt]
+foreach name [split [string trim [read $handle]] \n] {
+    if {$name ne ""} {
+        lappend checked_nets $name
+    }
+}
+close $handle
+
+# with nothing to repair and no net named by the checker, the routed database
+# is the ECO's result; with only named nets, they are routed again on it
+set input $build/eco_placed.odb
 if {[file exists $build/eco_nothing_to_repair]} {
-    file copy -force $build/route.odb $build/eco.odb
-    file mtime $build/eco.odb [clock seconds]
-    puts "eco route: nothing repaired, route.odb taken as it is"
-    exit 0
+    if {![llength $checked_nets]} {
+        file copy -force $build/route.odb $build/eco.odb
+        file mtime $build/eco.odb [clock seconds]
+        puts "eco route: nothing repaired, route.odb taken as it is"
+        exit 0
+    }
+    set input $build/route.odb
 }
 
 # routing
-# only the nets that the ECO changed have no wires. A new cell can take the
+# only the nets that the ECO changed have no wires, with those that the
+# route check named, whose wires are cleared here. A new cell can take the
 # access points of a neighbour's pin, which the router then reports as
 # DRT-1231 on a net that the ECO did not touch (runs E01 and E02); the
 # wires of the nets of the pins that ECO_ROUTE_PINS lists are cleared too.
 # The router prints the names as the database holds them, escapes included.
 # The session loads no timing views, to keep the router's memory down.
 set_thread_count 14
-read_db $build/eco_placed.odb
+read_db $input
+puts "eco route: [file tail $input] read"
 set block [ord::get_db_block]
+# route.odb holds its fill; the ECO's database had it removed, and the rows
+# are filled again after routing in either case
+if {$input eq "$build/route.odb"} {
+    remove_fillers
+}
 set_routing_layers -signal [join $kit(signal_layers) -] -clock [join $kit(clock_layers) -]
+set checked {}
+foreach name $checked_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        # the ECO's repair can remove a net
+        puts "eco route: net $name named by the route check is no longer in the database"
+        continue
+    }
+    lappend checked $net
+}
+puts "eco route: wires of [route_clear_wires [lsort -unique $checked]] nets named by the route check cleared"
 set listed {}
 if {[info exists ::env(ECO_ROUTE_PINS)] && [file exists $::env(ECO_ROUTE_PINS)]} {
     set handle [open $::env(ECO_ROUTE_PINS)]
