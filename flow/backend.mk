@@ -54,7 +54,7 @@ $(BUILD)/route.odb: $(BUILD)/detail.inputs
 # with the timing views, and detailed routing without them. When the
 # extraction shows nothing to repair and the checker names no net, the routed
 # database is taken as it is.
-$(eval $(call inputs,eco,$(BUILD)/route.odb flow/route_check.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/route_common.tcl constraints/galley_me_func.sdc $(STAGE_SCRIPTS)))
+$(eval $(call inputs,eco,$(BUILD)/route.odb flow/route_check.tcl flow/route_check_nets.py flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/route_common.tcl constraints/galley_me_func.sdc $(STAGE_SCRIPTS)))
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	@mkdir -p $(LOGS)
 	@for grid in $(ROUTE_CHECK_GRIDS); do \
@@ -62,10 +62,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	    ROUTE_CHECK_GRID=$$grid /usr/bin/time -a -o $(STAGE_TIMES) -f "route_check_$$grid\t%e\t%M" taskset -c $(BACKEND_CPUS) $(OPENROAD) flow/route_check.tcl \
 	        > $(LOGS)/route_check_$$grid.log 2>&1 || { tail -n 30 $(LOGS)/route_check_$$grid.log; exit 1; }; \
 	    grep '^route check' $(LOGS)/route_check_$$grid.log; \
-	    sort -u $(BUILD)/route_check_nets_$$grid.txt > $(BUILD)/route_check_nets_$$grid.sorted; \
 	done
-	@set -- $(ROUTE_CHECK_GRIDS); comm -12 $(BUILD)/route_check_nets_$$1.sorted $(BUILD)/route_check_nets_$$2.sorted > $(BUILD)/route_check_nets.txt
-	@echo "route check: $$(wc -l < $(BUILD)/route_check_nets.txt) nets named by both grids, to be routed again"
+	@set -- $(ROUTE_CHECK_GRIDS); python3 flow/route_check_nets.py $(BUILD)/reports/route_check_$$1.rpt \
+	    $(BUILD)/reports/route_check_$$2.rpt $(BUILD)/route_check_nets.txt
 	$(call backend_run,eco_extract,flow/eco_extract.tcl)
 	$(call backend_run,eco,flow/eco.tcl)
 	@grep '^eco' $(LOGS)/eco.log

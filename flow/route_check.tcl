@@ -17,7 +17,8 @@ file mkdir $reports
 # nets, of which one pair was real. A routing session costs about 40 minutes
 # however few nets it routes, so the stage runs this script twice, with
 # grids of ROUTE_CHECK_GRID um whose tile edges meet only on the die's own
-# edges, and routes again only the nets that both runs name.
+# edges, and routes again only the nets of the markers that both runs report
+# at the same place (route_check_nets.py).
 set_thread_count 8
 read_db $build/route.odb
 set block [ord::get_db_block]
@@ -42,6 +43,10 @@ if {$category eq "NULL"} {
     error "route check: the checker left no marker category"
 }
 set count [$category getMarkerCount]
+# the two runs' reports are compared marker by marker afterwards
+if {$count == 0 && ![file exists $report]} {
+    close [open $report w]
+}
 
 # the report names each marker's sources as net:NAME or inst:NAME, with the
 # database's escapes
