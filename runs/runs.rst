@@ -77,6 +77,14 @@ R18       detailed route +73.9    -      +5.8     -         0     -
 E07       ECO            +73.9    -      +5.8     -         -     nothing to repair
 F10       final views    +73.9    -      +5.1     -         0     44,161 (58%)
 S09       sign-off       +73.9    0      +6.9     -         1     -
+P12       placement      +162.2   0      -        -         -     -
+C15       tree, repair   +88.6    0      +4.7     -         -     -
+R19       global route   +75.1    -      +20.0    -         -     -
+R20       detailed route +79.4    -      +2.2     -         0     -
+E08       ECO, stopped   -        -      -        -         -     -
+E09       ECO            +79.4    -      +2.2     -         -     nothing to repair
+F11       final views    +79.4    -      +2.3     -         0     44,166 (58%)
+S10       sign-off       +79.4    0      +2.9     -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -152,3 +160,10 @@ clone of ``77b713a``, which reached its views in 2 hours without an ECO
 repair (record F10). R18's and E07's timing is the ECO's extraction of the
 routed database, F10's the final stage's own. TNS was not recorded where a
 dash stands.
+P12 to S10 are run F11, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of ``01c9eb4``, whose ECO stage (E08) was stopped while it routed one
+clock leaf again for the route check, and run again in the same clone at
+``ed2f2b2`` (E09 to S10), which rebuilt nothing before the ECO: SIGNOFF PASS
+(record F11). R20's and E09's timing is the ECO's extraction of the routed
+database, F11's the final stage's own. TNS was not recorded where a dash
+stands.
