@@ -66,14 +66,15 @@ value, 32, so the count was not brought nearer 50,000
 of one `make signoff` from a clean checkout at one commit is met only in
 part. F11 started from a clean clone of `01c9eb4`, whose new route check
 (the router's own checker over `route.odb`, to find what S09 found on F10)
-sent one clock leaf net to be routed again; that session stalled on 912
-markers that the detail stage had not left and stopped with DRT-1231, and
-was stopped after 40 minutes. Commit `ed2f2b2` makes the check route a net
-again only for a marker that both of its grids report at the same place,
-and `make signoff SIGNOFF_FLAGS=--record` was run again in the same clone
-at that commit. By the inputs' hashes it rebuilt nothing before the ECO, so
-every database up to `route.odb` is what `ed2f2b2` builds from a clean
-checkout, but the run was two invocations, not one.
+sent one clock leaf net to be routed again; that session kept 912
+markers that the detail stage had not left and stopped with DRT-1231
+after 40 minutes, and its second attempt was stopped. Commit `ed2f2b2`
+makes the check route a net again only for a marker that both of its grids
+report at the same place, and `make signoff SIGNOFF_FLAGS=--record` was run
+again in the same clone at that commit. By the inputs' hashes it rebuilt
+nothing before the ECO, so every stage up to `route.odb` ran on inputs equal
+in content to those of `ed2f2b2`, but the run was two invocations, not one,
+and global route does not repeat exactly between runs (Open).
 
 What changed against F10 (S09, SIGNOFF FAIL):
 
@@ -88,8 +89,9 @@ Release 1.0 (`signoff run signoff/galley_me.toml --release` on F11's final
 views, a run of its own after the `--record` run) has not ended at this
 commit.
 
-The integration notes (`doc/integration.rst`) still take their figures from
-F10 and S09 and say so; they were not refreshed from F11.
+The integration notes (`doc/integration.rst`) take their figures from F11
+and S10, written by `scripts/integration_figures.py` on F11's build (the
+`make integration-figures` script, run with its output outside the build).
 
 ## Hand-off
 
@@ -163,7 +165,6 @@ Open:
 - Global route's results do not repeat exactly between runs at the same
   thread count (hold before repair -5.5 ps in F09, -7.6 ps in F10, -7.2 ps
   in F11, on the same tree).
-- The integration notes carry F10's figures.
 
 The design is one flat level, so there is no flat-timing check across a
 hierarchy.
