@@ -199,3 +199,21 @@ views; every one passed (lines as the checks print them, shortened):
 The second invocation took 1 hour 45 minutes (02:17:18 to 04:02). The
 port clock check's ``tvec`` skew stands 1.2 ps under its bar, and hold at
 the fast corner 2.9 ps over zero: both are thin.
+
+Release 1.0 (S11)
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/galley_me.toml --release -j 12 --out
+build/signoff/release`` in the same clone at ``ed2f2b2``, on F11's final
+views, as a run of its own after the ``--record`` run (the command refuses
+the two flags together), from 03:30:59 to about 04:38, beside the own
+checks until 04:02. It compared the figures with the ``runs/signoff.csv``
+that S10 had just written:
+
+::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS galley_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``report.json`` of the run: verdict PASS, release true. Its figures equal
+S10's (setup +79.4 ps, hold +2.9 ps, power 159.88 mW).

@@ -85,6 +85,7 @@ E08       ECO, stopped   -        -      -        -         -     -
 E09       ECO            +79.4    -      +2.2     -         -     nothing to repair
 F11       final views    +79.4    -      +2.3     -         0     44,166 (58%)
 S10       sign-off       +79.4    0      +2.9     -         0     -
+S11       release        +79.4    0      +2.9     -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -164,6 +165,6 @@ P12 to S10 are run F11, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 clone of ``01c9eb4``, whose ECO stage (E08) was stopped while it routed one
 clock leaf again for the route check, and run again in the same clone at
 ``ed2f2b2`` (E09 to S10), which rebuilt nothing before the ECO: SIGNOFF PASS
-(record F11). R20's and E09's timing is the ECO's extraction of the routed
+(record F11). S11 is the release run on the same views, SIGNOFF PASS. R20's and E09's timing is the ECO's extraction of the routed
 database, F11's the final stage's own. TNS was not recorded where a dash
 stands.

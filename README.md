@@ -85,13 +85,28 @@ What changed against F10 (S09, SIGNOFF FAIL):
 - the route check would have named F10's M3 corner pair, and only it; on
   F11 it named none, and sign-off's `routing` and `drc` found none.
 
-Release 1.0 (`signoff run signoff/galley_me.toml --release` on F11's final
-views, a run of its own after the `--record` run) has not ended at this
-commit.
+Release 1.0 passed (section Release 1.0).
 
 The integration notes (`doc/integration.rst`) take their figures from F11
 and S10, written by `scripts/integration_figures.py` on F11's build (the
 `make integration-figures` script, run with its output outside the build).
+
+## Release 1.0
+
+Release 1.0 is commit `ed2f2b2` with F11's final views, built as the
+Status section says. Its runs and verdicts (`runs/f11_closing.rst`):
+
+| run | what | verdict |
+|---|---|---|
+| F11 | `make signoff SIGNOFF_FLAGS=--record`, clean clone of `01c9eb4`, continued at `ed2f2b2` from the ECO stage | final views, GDS and hand-off views built |
+| S10 | `signoff run --record` inside F11's `make signoff` | `SIGNOFF PASS galley_me: 28 passed`, `runs/signoff.csv` written |
+| own checks | `make own-checks` inside F11's `make signoff` | all ten pass |
+| S11 | `signoff run signoff/galley_me.toml --release`, a run of its own on the same views | `SIGNOFF PASS galley_me: 29 passed`, record 22 of 22 within 2% |
+
+The targets table above holds the figures of F11, S10 and the own checks.
+Nothing is pending. Later commits add S10's record (`runs/signoff.csv`), the run records, the layout picture and documents; none changes a build input. The open items
+below are weaknesses and departures from the closing criterion (one
+invocation at one commit); they are not failed checks.
 
 ## Hand-off
 
