@@ -259,7 +259,9 @@ module candidate_generator (
   // The winner of a direction must be in its left-neighbour register no later
   // than 12 cycles after its last candidate read. That read is made in the
   // cycle after the bus shows cmd_last, and a winner loaded at the end of a
-  // cycle is seen in the next.
+  // cycle is seen in the next. The bound is checked only when all twelve
+  // edges before fell in a running frame, because this clock is gated and a
+  // clear or a short reset leaves only a few edges between two frames.
   logic last_forward;
   logic last_backward;
   logic load_forward;
@@ -272,7 +274,11 @@ module candidate_generator (
 
   /* verilator lint_off TICKCOUNT */
   always @(posedge clk) begin
-    if (!reset && frame_running && $past(frame_running, 12)) begin
+    if (!reset && frame_running && $past(frame_running, 1) && $past(frame_running, 2)
+        && $past(frame_running, 3) && $past(frame_running, 4) && $past(frame_running, 5)
+        && $past(frame_running, 6) && $past(frame_running, 7) && $past(frame_running, 8)
+        && $past(frame_running, 9) && $past(frame_running, 10) && $past(frame_running, 11)
+        && $past(frame_running, 12)) begin
       if ($past(last_forward, 12)) begin
         forward_recursion: assert (load_forward || $past(load_forward, 1) || $past(load_forward, 2)
           || $past(load_forward, 3) || $past(load_forward, 4) || $past(load_forward, 5)

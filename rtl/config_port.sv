@@ -60,8 +60,15 @@ module config_port (
 
   // held for the core while the request is high
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (reset) begin
+      request_write <= 1'b0;
+    end else if (start) begin
       request_write <= cfg_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       request_address <= cfg_addr;
       request_data <= cfg_wdata;
     end

@@ -33,6 +33,7 @@ module register_file (
 
   logic        request_synced;
   logic        access;
+  logic        replay;
   logic [13:0] word;
   logic [8:0]  written_width;
   logic [8:0]  written_height;
@@ -86,10 +87,18 @@ module register_file (
   end
 
   // handshake
+  // A core reset keeps an acknowledge that the port may already have sampled,
+  // with its read data. A write that the reset cleared is made again in the
+  // first cycle after it, and its acknowledge stays high until then, so the
+  // port holds the address and data and starts no new request.
   always_ff @(posedge clk) begin
     if (reset) begin
-      acknowledge <= 1'b0;
-      read_data <= 32'd0;
+      replay <= acknowledge & request_write & (replay | request_synced);
+      if (!request_synced && !replay) begin
+        acknowledge <= 1'b0;
+      end
+    end else if (replay) begin
+      replay <= 1'b0;
     end else if (access) begin
       acknowledge <= 1'b1;
       if (request_write) begin
@@ -110,7 +119,7 @@ module register_file (
       height <= 9'd270;
       penalty <= 32'h20100800;
       update <= {15'h7E00, 15'h0200, 15'h00FD, 15'h0003, 15'h7F00, 15'h0100, 15'h00FF, 15'h0001};
-    end else if (access && request_write) begin
+    end else if ((access && request_write) || replay) begin
       case (word)
         CONTROL: enable <= request_data[0];
         FRAME_SIZE: begin

@@ -98,7 +98,7 @@ module sequencer (
   assign all_marked = luma_a_marked & luma_b_marked & tvec_marked;
   assign begin_frame = frame_aligning & enable & all_marked;
   assign done_last = (done_column == frame_last_column) & (done_row == frame_last_row);
-  assign end_frame = frame_running & result_queued & done_last;
+  assign end_frame = result_queued & done_last;
 
   always_comb begin
     next_idle = frame_idle;

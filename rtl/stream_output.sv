@@ -60,7 +60,7 @@ module stream_output (
   end
 
   // the backward winner completes the result of a block
-  assign push = winner_valid & winner_backward & running;
+  assign push = winner_valid & winner_backward & frame_running;
 
   always_ff @(posedge clk) begin
     if (winner_valid && !winner_backward) begin
