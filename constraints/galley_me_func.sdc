@@ -80,12 +80,8 @@ set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max 625 $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 
-# scan_en is low throughout func, so sign-off holds it there. The flow reads
-# this file without SIGNOFF_MODE and leaves scan_en free, so that the shift
-# paths get their hold repair in the same session.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# scan_en is low throughout func
+set_case_analysis 0 [get_ports scan_en]
 
 # register port and the cfg_clk scan chain, cfg_clk
 set cfg_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[15]}]

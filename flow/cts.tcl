@@ -11,6 +11,8 @@ set ::input_hold_margin 15
 read_db $build/stitch.odb
 kit_read_libraries
 read_sdc $sdc
+# scan_en free, so that the shift paths are timed and repaired too
+unset_case_analysis [get_ports scan_en]
 kit_restrict
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -332,6 +334,7 @@ write_db $build/cts_tree.odb
 # constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # scan inputs at speed

@@ -24,6 +24,8 @@ foreach corner {slow typical fast} {
 }
 set ::clock_tree_built 1
 read_sdc $project/constraints/galley_me_func.sdc
+# scan_en free, so that the shift paths are timed and repaired too
+unset_case_analysis [get_ports scan_en]
 kit_restrict
 set_propagated_clock [all_clocks]
 

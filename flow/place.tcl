@@ -6,6 +6,8 @@ file mkdir $reports
 read_db $build/scan.odb
 kit_read_libraries
 read_sdc $project/constraints/galley_me_func.sdc
+# scan_en free, so that the shift paths are timed and repaired too
+unset_case_analysis [get_ports scan_en]
 kit_restrict
 
 # scan inputs at speed

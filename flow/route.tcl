@@ -14,6 +14,8 @@ set ::clock_tree_built 1
 # here the inputs stop being the block's worst hold paths.
 set ::input_hold_margin 15
 read_sdc $project/constraints/galley_me_func.sdc
+# scan_en free, so that the shift paths are timed and repaired too
+unset_case_analysis [get_ports scan_en]
 kit_restrict
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

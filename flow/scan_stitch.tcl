@@ -7,6 +7,8 @@ file mkdir $reports
 read_db $build/place.odb
 kit_read_libraries
 read_sdc $project/constraints/galley_me_func.sdc
+# scan_en free, so that the shift paths are timed and repaired too
+unset_case_analysis [get_ports scan_en]
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -34,7 +34,6 @@ foreach lib [concat $kit(lib,$corner) $kit(macro_lib)] {
 read_spef $build/final.spef
 
 # functional mode as sign-off reads it, scan_en held at 0
-set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -16,10 +16,6 @@ def verdict(passed, text):
 
 def run_session(stage, output):
     environment = dict(os.environ, ENDPOINT_STAGE=stage, ENDPOINT_OUTPUT=str(output))
-    if stage == "global":
-        environment.pop("SIGNOFF_MODE", None)
-    else:
-        environment["SIGNOFF_MODE"] = "func"
     log = OUT / f"{stage}.log"
     output.unlink(missing_ok=True)
     problem = check_session.openroad("scripts/endpoint_slacks.tcl", environment, log, f"the {stage} session")

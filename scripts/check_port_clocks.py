@@ -24,7 +24,7 @@ def verdict(passed, text):
 
 
 def measure(corner, output):
-    environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_OUTPUT=str(output), SIGNOFF_MODE="func")
+    environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_OUTPUT=str(output))
     log = OUT / f"{corner}.log"
     output.unlink(missing_ok=True)
     problem = check_session.openroad("scripts/port_clocks.tcl", environment, log, f"the {corner} session")

@@ -46,12 +46,9 @@ proc read_final_view {corner} {
 
 # global route's view: the route stage's session on both corners, or on the
 # one named, with global-route parasitics from the guides that the database
-# keeps and the stage's exception on the scan inputs
+# keeps, scan_en free and the stage's exception on the scan inputs
 proc read_global_view {{corner ""}} {
     global build kit project
-    if {[info exists ::env(SIGNOFF_MODE)]} {
-        error "SIGNOFF_MODE is set, the route stage reads the SDC without it"
-    }
     read_db [require $build/route_global.odb]
     if {$corner eq ""} {
         kit_read_libraries
@@ -62,6 +59,7 @@ proc read_global_view {{corner ""}} {
     }
     set ::clock_tree_built 1
     read_sdc $project/constraints/galley_me_func.sdc
+    unset_case_analysis [get_ports scan_en]
     kit_restrict
     set_propagated_clock [all_clocks]
     set_false_path -setup -from [get_ports {scan_en scan_in[*]}]

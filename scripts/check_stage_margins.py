@@ -75,7 +75,7 @@ def signed_off():
     OUT.mkdir(parents=True, exist_ok=True)
     output = OUT / "final.tsv"
     output.unlink(missing_ok=True)
-    environment = dict(os.environ, ENDPOINT_STAGE="final", ENDPOINT_OUTPUT=str(output), SIGNOFF_MODE="func")
+    environment = dict(os.environ, ENDPOINT_STAGE="final", ENDPOINT_OUTPUT=str(output))
     log = OUT / "final.log"
     problem = check_session.openroad("scripts/endpoint_slacks.tcl", environment, log, "own STA of the final database")
     match = re.search(r"^endpoints: final WNS (\S+) ps", log.read_text(), re.M) if log.exists() else None

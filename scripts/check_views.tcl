@@ -127,7 +127,6 @@ if {[info exists ::env(CHECK_CORNER)]} {
     set channel [open $sdc w]
     puts $channel [join $lines \n]
     close $channel
-    set ::env(SIGNOFF_MODE) func
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]

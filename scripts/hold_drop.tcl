@@ -22,7 +22,6 @@ if {$view eq "global2"} {
     read_global_view fast
     set scene {}
 } elseif {$view eq "final"} {
-    set ::env(SIGNOFF_MODE) func
     read_final_view fast
     set scene {}
 } else {

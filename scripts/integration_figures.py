@@ -118,7 +118,7 @@ def run_session(corner, out, flow, reuse):
     if reuse and table.exists() and (corner != "typical" or clock_table.exists()):
         return table
     table.unlink(missing_ok=True)
-    environment = dict(os.environ, FLOW_BUILD=str(flow), SIGNOFF_MODE="func", FIGURES_CORNER=corner,
+    environment = dict(os.environ, FLOW_BUILD=str(flow), FIGURES_CORNER=corner,
                        FIGURES_OUTPUT=str(table))
     if corner == "typical":
         clock_table.unlink(missing_ok=True)

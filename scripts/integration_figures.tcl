@@ -27,9 +27,6 @@ if {[info exists ::env(CLOCK_OUTPUT)]} {
     set_propagated_clock [all_clocks]
     read_spef $build/final.spef
 }
-if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) ne "func"} {
-    error "SIGNOFF_MODE must be func, so that scan_en is held as in sign-off"
-}
 
 # port_clocks.tcl leaves its own output and channel behind
 set output [file normalize $::env(FIGURES_OUTPUT)]

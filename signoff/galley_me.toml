@@ -88,7 +88,7 @@ reason = "four-phase request and acknowledge of the register port, each through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_port.request_data", "u_config_port.request_address", "u_config_port.request_write"]
-reason = "held in cfg_clk from the request until the acknowledge falls, and taken in core_clk only on the synchronised request"
+reason = "held in cfg_clk from the request until the acknowledge falls, and taken in core_clk only on the synchronised request or, for a write that a core reset cleared, while the core holds that acknowledge"
 
 [[crossing]]
 scheme = "qualified"
