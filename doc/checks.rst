@@ -221,8 +221,8 @@ Clock arrival at the port registers
 The check times ``final.odb`` with ``final.spef`` in one OpenROAD session for
 each corner, slow and then fast, with only that corner's Liberty read, because
 the latencies of two corners loaded together mix. Each session
-(``scripts/port_clocks.tcl``) reads the functional SDC with ``SIGNOFF_MODE``
-set and ``::clock_tree_built`` at 1, as sign-off does, propagates the clocks
+(``scripts/port_clocks.tcl``) reads the functional SDC with
+``::clock_tree_built`` at 1, as sign-off does, propagates the clocks
 and reads the SPEF again after the SDC's port loads. The latency of a register
 is the late arrival of the rising clock edge at its clock pin, with the SDC's
 derates.
@@ -345,9 +345,9 @@ database         ``route_global.odb``                ``final.odb``
 Liberty          slow and fast, as the route stage   slow alone
 parasitics       global-route estimate from the      ``final.spef``
                  guides in the database
-constraints      functional SDC, ``scan_en`` free,   functional SDC with
-                 no setup from the scan inputs, as   ``SIGNOFF_MODE`` set, ``scan_en``
-                 in the route stage                  held at 0
+constraints      functional SDC, ``scan_en`` free,   functional SDC, ``scan_en``
+                 no setup from the scan inputs, as   held at 0
+                 in the route stage
 slack read at    slow                                slow
 ================ =================================== ===================================
 

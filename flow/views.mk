@@ -60,13 +60,19 @@ status=0; $(1) > $(2) 2>&1 || status=$$?; \
     verdict=$$(grep -E '^views check: (PASS|FAIL)' $(2) | tail -n 1)
 endef
 
+# the delivered functional SDC first, read as a top reads it
 views-check: $(VIEWS_CHECK)/block_slow.tsv $(VIEWS_CHECK)/block_fast.tsv
+	@$(call views_verdict,$(VIEWS_ENV) CHECK_SDC=$(abspath $(VIEWS))/galley_me_func.sdc $(VIEWS_OPENROAD) \
+	    scripts/check_views.tcl,$(VIEWS_CHECK)/sdc.log); \
+	    echo "$${verdict:-views check: FAIL, no verdict on the SDC (exit $$status), see $(VIEWS_CHECK)/sdc.log}"; \
+	    case "$$verdict" in "views check: PASS"*) exit $$status ;; *) exit 1 ;; esac
 	@$(call views_verdict,$(VIEWS_ENV) $(VIEWS_OPENROAD) scripts/check_views.tcl,$(VIEWS_CHECK)/compare.log); \
 	    sed -n '/^corner /,/^views check/p' $(VIEWS_CHECK)/compare.log | grep -v '^views check'; \
 	    echo "$${verdict:-views check: FAIL, no verdict (exit $$status), see $(VIEWS_CHECK)/compare.log}"; \
 	    case "$$verdict" in "views check: PASS"*) exit $$status ;; *) exit 1 ;; esac
 
-# one setup arc of the slow model moved by 20 ps, which the check must find
+# one setup arc of the slow model moved by 20 ps, and a functional SDC that
+# holds scan_en only under SIGNOFF_MODE, which the check must both find
 VIEWS_SELFTEST := $(VIEWS)/selftest
 views-check-selftest: $(VIEWS_CHECK)/block_slow.tsv $(VIEWS_CHECK)/block_fast.tsv
 	@rm -rf $(VIEWS_SELFTEST)
@@ -81,5 +87,14 @@ views-check-selftest: $(VIEWS_CHECK)/block_slow.tsv $(VIEWS_CHECK)/block_fast.ts
 	        echo "views check selftest: PASS, the shifted arc was caught: $$verdict"; \
 	    else \
 	        echo "views check selftest: FAIL, NOT CAUGHT (exit $$status): $${verdict:-no verdict}, see $(VIEWS_SELFTEST)/compare.log"; \
+	        exit 1; \
+	    fi
+	@tclsh tests/cases/views/free_scan_en.tcl $(VIEWS)/galley_me_func.sdc $(VIEWS_SELFTEST)/galley_me_func.sdc
+	@$(call views_verdict,$(VIEWS_ENV) CHECK_SDC=$(abspath $(VIEWS_SELFTEST))/galley_me_func.sdc $(VIEWS_OPENROAD) \
+	    scripts/check_views.tcl,$(VIEWS_SELFTEST)/sdc.log); \
+	    if [ "$$status" -ne 0 ] && echo "$$verdict" | grep -q 'leaves scan_en free'; then \
+	        echo "views check selftest: PASS, the free scan_en was caught: $$verdict"; \
+	    else \
+	        echo "views check selftest: FAIL, NOT CAUGHT (exit $$status): $${verdict:-no verdict}, see $(VIEWS_SELFTEST)/sdc.log"; \
 	        exit 1; \
 	    fi

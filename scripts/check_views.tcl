@@ -102,6 +102,30 @@ proc port_timing {{scene ""}} {
     return $found
 }
 
+if {[info exists ::env(CHECK_SDC)]} {
+    # the delivered functional SDC as a top reads it, with no setting of the
+    # flow, which must hold scan_en at 0 as sign-off did
+    set sdc [file normalize $::env(CHECK_SDC)]
+    foreach path [list $build/final.odb $sdc] {
+        if {![file exists $path]} {
+            verdict 0 "no $path"
+        }
+    }
+    read_db $build/final.odb
+    foreach lib [concat $kit(lib,slow) $kit(macro_lib)] {
+        read_liberty $lib
+    }
+    unset -nocomplain ::env(SIGNOFF_MODE) ::input_hold_margin ::clock_tree_built
+    read_sdc $sdc
+    set paths [sta::find_timing_paths -from [get_ports scan_en] -path_delay min_max -group_path_count 1000 \
+        -endpoint_path_count 1]
+    if {[llength $paths]} {
+        set end [get_full_name [get_property [lindex $paths 0] endpoint]]
+        verdict 0 "[file tail $sdc] leaves scan_en free: [llength $paths] or more timed paths start at it, one ends at $end"
+    }
+    verdict 1 "[file tail $sdc] holds scan_en at 0, no timed path starts at it"
+}
+
 if {[info exists ::env(CHECK_CORNER)]} {
     # the block on its final views, one corner in the session
     set corner $::env(CHECK_CORNER)
