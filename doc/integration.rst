@@ -263,7 +263,8 @@ clock        edge    frequency    uncertainty,        domain
 ============ ======= ============ =================== ============================
 
 The two clocks are asynchronous, and the block needs no phase relation
-between them. In the scan shift mode both run at 100 MHz.
+between them. Each clock may run at or below its rated frequency, in any
+ratio to the other. In the scan shift mode both run at 100 MHz.
 
 Each domain has a synchronous reset, released through a two-stage
 synchroniser in that domain. The register port crosses between the domains by a
@@ -294,9 +295,9 @@ core          All core registers are reset,         Program the registers and se
               CONTROL included, and the frame in    enable again. The DMA may go on, as
               progress is lost. A result beat       the block drops unmarked beats until
               waiting on ``mv`` is withdrawn. The   the next frame's marked beats.
-              register port keeps a pending
-              request and completes it after the
-              reset.
+              register port keeps the handshake
+              of a request in flight, and its
+              write holds once the reset ends.
 register port ``cfg_ack`` and ``cfg_rdata`` go      Repeat the access that was in
               low and an access in flight is        flight, because its write may or may
               abandoned. The core and its frame     not have taken effect.
@@ -404,8 +405,9 @@ Programming, enable and idle
 
 The registers, their reset values and their fields are specified in the
 Galley-ME interface document, section Register map, and the access itself in
-section Register port. An access crosses to ``core_clk`` and back, so it takes
-a few cycles of each clock.
+section Register port. An access crosses to ``core_clk`` and back, so each
+phase of its handshake takes at most five cycles of ``cfg_clk`` plus three of
+``core_clk``.
 
 A frame copies FRAME_SIZE, PENALTY and UPDATE0 to UPDATE3 when it begins,
 which can happen a few cycles after the enable is set if the marked beats

@@ -13,7 +13,7 @@ Ports
 =================== ===== ====== ========== =======================================
 port                dir   width  clock      function
 =================== ===== ====== ========== =======================================
-``core_clk``        in    1                 core clock, 800 MHz
+``core_clk``        in    1                 core clock, 800 MHz at most
 ``core_rst_n``      in    1      async      core reset, active low
 ``luma_a_valid``    in    1      core_clk   frame A luma beat valid
 ``luma_a_ready``    out   1      core_clk   frame A luma beat accepted
@@ -27,7 +27,7 @@ port                dir   width  clock      function
 ``mv_valid``        out   1      core_clk   result beat valid
 ``mv_ready``        in    1      core_clk   result beat accepted
 ``mv_data``         out   64     core_clk   result beat
-``cfg_clk``         in    1                 register port clock, 100 MHz
+``cfg_clk``         in    1                 register port clock, 100 MHz at most
 ``cfg_rst_n``       in    1      async      register port reset, active low
 ``cfg_req``         in    1      cfg_clk    access request
 ``cfg_write``       in    1      cfg_clk    1 for a write
@@ -117,7 +117,9 @@ lowers ``cfg_ack``. A new request may be raised only once ``cfg_ack`` is low.
 ``cfg_rdata`` is zero whenever ``cfg_ack`` is low and after a write.
 
 The registers themselves are clocked by ``core_clk`` and are reached through
-synchronisers, so an access takes a few cycles of each clock. Addresses are
+synchronisers. Each phase of the handshake takes at most five cycles of
+``cfg_clk`` plus three of ``core_clk``, from the rise of ``cfg_req`` to the
+rise of ``cfg_ack`` and from its fall to the fall of ``cfg_ack``. Addresses are
 byte addresses of 32-bit registers, and ``cfg_addr[1:0]`` is ignored. A read
 of an unmapped address returns zero, and a write to it is acknowledged and has
 no effect.
@@ -166,15 +168,21 @@ clock after ``*_rst_n`` falls and lasts until the third after it rises.
 
 Core reset alone (``core_rst_n`` low)
    Every register of the core domain takes its reset value, the register file
-   included, so the block is idle and must be configured again. ``luma_a_ready``,
+   included, so the block is idle and must be configured again. Only the core's
+   side of the register port handshake is kept: a raised acknowledge stays high
+   with its read data, and a write that it acknowledged is made again when the
+   reset ends. ``luma_a_ready``,
    ``luma_b_ready``, ``tvec_ready`` and ``mv_valid`` are low from the third
    edge and stay low until the reset ends. A beat that passes in the two
    cycles before the reset takes effect is lost with the rest of the frame.
-   The register port is not reset. A request raised during the core reset is
-   not acknowledged until the reset ends, and is then carried out. A request
-   that was in flight when the reset began is carried out again once it ends,
-   so a write lands in the freshly reset registers. A result beat that waits
-   on ``mv`` is withdrawn.
+   The register port is not reset. A request is in flight from the rise of
+   ``cfg_req`` until ``cfg_ack`` rises. If the core made the access before the
+   reset acted, ``cfg_ack`` may rise during the reset, at most three cycles of
+   ``cfg_clk`` after it acts, and a read returns the value from before the
+   reset. Any other request in flight, or raised during the reset, is
+   acknowledged only after the reset ends and is carried out on the reset
+   registers. A write in flight holds in the registers once the reset ends. A
+   result beat that waits on ``mv`` is withdrawn.
 
 Register port reset alone (``cfg_rst_n`` low)
    ``cfg_ack`` and ``cfg_rdata`` are low from the third edge of ``cfg_clk``. The

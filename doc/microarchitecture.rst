@@ -357,14 +357,14 @@ Result output
 Register port crossing
    The register port lives in ``cfg_clk`` and the registers in ``core_clk``.
 
-   ==================== ============= ==================================================
+   ==================== ============= ==========================================================
    signal               direction     crossing
-   ==================== ============= ==================================================
+   ==================== ============= ==========================================================
    request              cfg to core   level, two-stage synchroniser in the register file
-   write, address, data cfg to core   held from the request's rise until it falls
+   write, address, data cfg to core   held from the request's rise until the acknowledge falls
    acknowledge          core to cfg   level, two-stage synchroniser in the register port
    read data            core to cfg   held by the core while the acknowledge is high
-   ==================== ============= ==================================================
+   ==================== ============= ==========================================================
 
    The register port registers ``cfg_req``. When it is high and the port's
    own request, ``cfg_ack`` and the synchronised acknowledge are all low, the
@@ -377,9 +377,15 @@ Register port crossing
    ``cfg_rdata`` once the synchronised acknowledge has fallen as well, so a new
    request always finds the core ready.
 
-   A core reset clears the acknowledge and every register, and a request that
-   is still high is carried out again when the reset ends. A register port
-   reset clears the request, ``cfg_ack`` and ``cfg_rdata``. The core then
+   A core reset clears every register but keeps the acknowledge, with its
+   read data, while the synchronised request is high, because the port may
+   already have sampled it. If the acknowledged access was a write, the
+   register file keeps the acknowledge high through the reset, makes the
+   write again in the first cycle after it and only then lets the
+   acknowledge fall, so the port starts no new request and the address and
+   data it holds stay valid. A request that the core had not yet acknowledged
+   is carried out once the reset ends. A register port reset clears the
+   request, ``request_write``, ``cfg_ack`` and ``cfg_rdata``. The core then
    drops its acknowledge, and the port starts no new request until the
    synchronised acknowledge is low.
 

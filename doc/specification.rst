@@ -272,13 +272,16 @@ waiting for any beat of another input to pass.
 A frame ends when its last result has been queued for output. The block then
 aligns again for the next frame. Every frame is therefore processed from its
 own inputs alone, and a stream that has slipped (after a reset of the core
-alone, a new enable in mid-frame, or a DMA fault) is brought back in step at
-the next frame. The first result of every frame carries a frame mark (see the
-interface document, section Result beats).
+alone, a new enable in mid-frame, or a frame with extra beats on one input) is
+brought back in step at the next frame. A frame with too few beats on one
+input is not recovered. That input stays one frame ahead until the DMA
+restarts every input at the same frame. The first result of every frame
+carries a frame mark (see the interface document, section Result beats).
 
 Clearing the enable bit stops the block in the cycle after the register
 changes. The frame in progress is abandoned and its results that are not yet
-queued are lost. A clear carried out in the cycle in which a frame begins
+queued are lost. Queued results leave at one a cycle while ``mv_ready`` is
+high, also after a clear. A clear carried out in the cycle in which a frame begins
 therefore abandons that frame, and its marked beats are lost with it.
 
 Throughput
@@ -291,7 +294,9 @@ early, so about 300 cycles (seven strips of 42 beats and the pipeline) separate
 the rows. With inputs that never stall, the mean interval between results
 within a row is therefore 48 cycles, and the mean over whole rows of 480
 blocks, row changes included, is about 48.6 cycles. Below a width of about 8
-blocks the luma input, ``(W+8) * 42`` beats a row, sets the pace instead. The requirement is at most 51.4 cycles a block (15.55 M/s at 800 MHz).
+blocks the luma input, ``(W+8) * 42`` beats a row, sets the pace instead. No
+row time is specified for widths below 8 blocks. The requirement is at most
+51.4 cycles a block (15.55 M/s at 800 MHz).
 
 The testbench measures both figures on a sustained workload of two full-width
 rows and prints them as ``FIGURE slot_cycles N`` and ``FIGURE block_cycles N``.
