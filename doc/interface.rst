@@ -170,8 +170,9 @@ Core reset alone (``core_rst_n`` low)
    Every register of the core domain takes its reset value, the register file
    included, so the block is idle and must be configured again. Only the core's
    side of the register port handshake is kept: a raised acknowledge stays high
-   with its read data, and a write that it acknowledged is made again when the
-   reset ends. ``luma_a_ready``,
+   with its read data while the core still sees the request, and a write whose
+   request it still sees when the reset acts is made again when the reset
+   ends. ``luma_a_ready``,
    ``luma_b_ready``, ``tvec_ready`` and ``mv_valid`` are low from the third
    edge and stay low until the reset ends. A beat that passes in the two
    cycles before the reset takes effect is lost with the rest of the frame.

@@ -379,11 +379,11 @@ Register port crossing
 
    A core reset clears every register but keeps the acknowledge, with its
    read data, while the synchronised request is high, because the port may
-   already have sampled it. If the acknowledged access was a write, the
-   register file keeps the acknowledge high through the reset, makes the
-   write again in the first cycle after it and only then lets the
-   acknowledge fall, so the port starts no new request and the address and
-   data it holds stay valid. A request that the core had not yet acknowledged
+   already have sampled it. If the acknowledged access was a write whose
+   synchronised request is still high when the reset acts, the register file
+   keeps the acknowledge high through the reset, makes the write again in
+   the first cycle after it and only then lets the acknowledge fall, so the
+   port starts no new request and the address and data it holds stay valid. A request that the core had not yet acknowledged
    is carried out once the reset ends. A register port reset clears the
    request, ``request_write``, ``cfg_ack`` and ``cfg_rdata``. The core then
    drops its acknowledge, and the port starts no new request until the

@@ -251,6 +251,13 @@ Condition ``idle_hold != 0`` inverted (``sequencer``)
    change while idle, so they reach the same state. Only the clock activity
    in idle differs.
 
+``~cfg_ack`` stuck at 1 in ``finish`` (``config_port``)
+   The port takes the acknowledge again in every cycle in which its request
+   and the synchronised acknowledge are high, not only in the first.
+   ``cfg_ack`` is already high then, and neither the core's read data nor the
+   port's ``request_write`` can change while the acknowledge is high, so each
+   extra capture writes the same value.
+
 ``advanced_q`` stuck at 0 (``gradient_unit``, frame A)
    In the cycle after the last beat of a strip the unit compares the old strip
    count with the limit, so it can take beat 0 of the next strip one cycle
