@@ -73,7 +73,10 @@
       "+test=enable +case=enable",
       "+test=registers +case=registers",
       "+test=idle +case=idle",
-      "+test=weak +case=weak"
+      "+test=weak +case=weak",
+      "+test=reset_access +case=reset_access",
+      "+test=late_clear +case=late_clear",
+      "+test=restart +case=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -151,6 +151,13 @@ CASES = {
     "idle": (model.Case(8, 1, seed=0xB000, mx=-2, my=1), natural_field),
     "weak": (model.Case(12, 8, seed=0xC000, mx=5, my=0, picture=model.RAMP,
                         penalty=penalty_word(0x40, 0x40, 0x00, 0x40)), ramp_field),
+    "reset_access": (model.Case(4, 1, seed=0xD000, mx=2, my=-1), natural_field),
+    "late_clear": (model.Case(4, 1, frames=35, seed=0xE000, mx=-1, my=1), natural_field),
+    "restart": (model.Case(8, 1, frames=155, seed=0xF000, mx=3, my=1), natural_field),
+    "restart_3": (model.Case(3, 1, frames=15, seed=0xF100, mx=-2, my=0), natural_field),
+    "restart_4": (model.Case(4, 1, frames=15, seed=0xF200, mx=1, my=2), natural_field),
+    "restart_5": (model.Case(5, 1, frames=15, seed=0xF300, mx=-4, my=-1), natural_field),
+    "restart_6": (model.Case(6, 1, frames=15, seed=0xF400, mx=2, my=-2), natural_field),
 }
 
 

@@ -235,7 +235,9 @@ module galley_me_tb;
   int      core_high_edges = 0;
   logic    core_acted = 1'b0;
   logic    core_in_reset = 1'b0;
+  realtime core_reset_act = 0;
   realtime core_reset_end = 0;
+  logic    request_at_act = 1'b0;
 
   // register port reset window, the same on cfg_clk
   int   cfg_low_edges = 0;
@@ -274,11 +276,21 @@ module galley_me_tb;
   logic         last_mv_valid = 1'b0;
   logic         last_mv_ready = 1'b0;
   logic [63:0]  last_mv_data = '0;
+  realtime      begin_time = 0;
+  int           begins = 0;
+  realtime      request_rise = 0;
+  realtime      ack_rise = 0;
   longint       quiet_cycles = 0;
   int           last_accesses = 0;
   int           mark_a = -1;
   int           mark_b = -1;
   int           mark_t = -1;
+
+  always @(posedge cfg_req)
+    request_rise = $realtime;
+
+  always @(posedge cfg_ack)
+    ack_rise = $realtime;
 
   function automatic void mark_passed_early(input string input_name, input int frame);
     fail($sformatf("%s marked beat of frame %0d passed at %0.3f ns, when luma A, luma B and tvec had shown the marks of frames %0d, %0d and %0d",
@@ -300,6 +312,10 @@ module galley_me_tb;
         core_reset_end = $realtime;
     end
     core_in_reset = core_rst_n ? core_high_edges <= 3 : core_low_edges >= 4;
+    if (!core_rst_n && core_low_edges == 3) begin
+      core_reset_act = $realtime;
+      request_at_act = cfg_req;
+    end
     if (!core_rst_n && core_low_edges >= 4)
       core_acted = 1'b1;
     if (!core_rst_n && core_low_edges == 4)
@@ -345,6 +361,13 @@ module galley_me_tb;
     last_mv_valid <= mv_valid;
     last_mv_ready <= mv_ready;
     last_mv_data <= mv_data;
+
+    // frame begin, all three marked beats passing together
+    if (luma_a_valid && luma_a_ready && luma_a_data[80] && luma_b_valid && luma_b_ready &&
+        luma_b_data[80] && tvec_valid && tvec_ready && tvec_data[63]) begin
+      begin_time = $realtime;
+      begins++;
+    end
 
     // A marked beat may pass only once every input has shown the mark of its
     // frame, so no input can run into the next frame ahead of the others.
@@ -913,6 +936,413 @@ module galley_me_tb;
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
   endtask
 
+  // register access against core resets
+
+  localparam realtime CFG_PERIOD_NS = 2.0 * CFG_HALF_NS;
+  localparam logic [31:0] OLD_FRAME_SIZE = 32'h009B00DC;
+
+  function automatic realtime core_edge_after(input realtime moment);
+    int index;
+    index = int'($floor((moment / core_half_ns - 1.0) / 2.0)) + 1;
+    return real'(2 * index + 1) * core_half_ns;
+  endfunction
+
+  // An access that the core made before its reset acted may be acknowledged
+  // during the reset, which the port shows within three cfg_clk cycles.
+  task automatic check_ack_in_reset(input realtime act, input realtime finish, input string what);
+    if (ack_rise > act + 3.0 * CFG_PERIOD_NS && ack_rise < finish)
+      fail($sformatf("%s: cfg_ack rose at %0.3f ns, %0.3f ns into the core reset that acted at %0.3f ns and ended at %0.3f ns",
+                     what, ack_rise, ack_rise - act, act, finish));
+  endtask
+
+  task automatic check_read(input logic [31:0] value, input logic [31:0] held, input realtime finish,
+                            input string what);
+    if (value !== held && value !== RESET_FRAME_SIZE)
+      fail($sformatf("%s: FRAME_SIZE read returned %h, a value the register did not hold (%h, or %h after the reset)",
+                     what, value, held, RESET_FRAME_SIZE));
+    else if (value !== held && ack_rise < finish)
+      fail($sformatf("%s: FRAME_SIZE read returned the reset value with cfg_ack at %0.3f ns, before the reset ended at %0.3f ns",
+                     what, ack_rise, finish));
+  endtask
+
+  task automatic check_after_reset(input logic is_write, input logic [31:0] marker, input string what);
+    reg_expect(FRAME_SIZE, RESET_FRAME_SIZE, {what, ", FRAME_SIZE after the reset"});
+    reg_expect(PENALTY, is_write ? marker : RESET_PENALTY, {what, ", PENALTY after the reset"});
+  endtask
+
+  // core reset timed from the request
+  task automatic access_in_reset(input logic is_write, input int edges, input realtime delay,
+                                 input int cycles, input logic [31:0] marker);
+    logic [31:0] result;
+    logic        completed;
+    string       what;
+    what = $sformatf("%s with the core reset %0d cfg_clk edges and %0.1f ns after the request, held %0d cycles",
+                     is_write ? "PENALTY write" : "FRAME_SIZE read", edges, delay, cycles);
+    reg_write(FRAME_SIZE, OLD_FRAME_SIZE);
+
+    fork
+      u_cfg.access(is_write, is_write ? PENALTY : FRAME_SIZE, marker, 1'b0, result, completed);
+      begin
+        @(posedge cfg_req);
+        wait_cfg(edges);
+        #(delay);
+        core_rst_n = 1'b0;
+        wait_core(cycles);
+        #(core_half_ns * 0.7);
+        core_rst_n = 1'b1;
+        wait_core(4);
+      end
+    join
+    $display("%s: request %0.3f ns, reset %0.3f to %0.3f ns, cfg_ack %0.3f ns, cfg_rdata %h", what,
+             request_rise, core_reset_act, core_reset_end, ack_rise, result);
+
+    if (!request_at_act)
+      fail($sformatf("%s: the request fell before the reset acted", what));
+    if (!completed)
+      fail($sformatf("%s: access abandoned", what));
+    check_ack_in_reset(core_reset_act, core_reset_end, what);
+    if (!is_write)
+      check_read(result, OLD_FRAME_SIZE, core_reset_end, what);
+    check_after_reset(is_write, marker, what);
+  endtask
+
+  // request raised in one core reset, caught by a second
+  task automatic access_in_two_resets(input logic is_write, input realtime gap, input int cycles,
+                                      input logic [31:0] marker);
+    logic [31:0] result;
+    logic        completed;
+    realtime     first_act;
+    realtime     first_end;
+    string       what;
+    what = $sformatf("%s raised in a core reset, with a second reset %0.1f ns after it",
+                     is_write ? "PENALTY write" : "FRAME_SIZE read", gap);
+    reg_write(FRAME_SIZE, OLD_FRAME_SIZE);
+    #(core_half_ns * 0.4);
+    core_rst_n = 1'b0;
+    wait_core(4);
+
+    fork
+      u_cfg.access(is_write, is_write ? PENALTY : FRAME_SIZE, marker, 1'b0, result, completed);
+      begin
+        @(posedge cfg_req);
+        first_act = core_reset_act;
+        wait_core(cycles);
+        #(core_half_ns * 0.7);
+        core_rst_n = 1'b1;
+        wait (core_high_edges == 3);
+        first_end = core_reset_end;
+        #(gap);
+        core_rst_n = 1'b0;
+        wait_core(cycles);
+        #(core_half_ns * 0.7);
+        core_rst_n = 1'b1;
+        wait_core(4);
+      end
+    join
+    $display("%s: request %0.3f ns, resets %0.3f to %0.3f and %0.3f to %0.3f ns, cfg_ack %0.3f ns, cfg_rdata %h",
+             what, request_rise, first_act, first_end, core_reset_act, core_reset_end, ack_rise, result);
+
+    if (ack_rise > first_act && ack_rise < first_end)
+      fail($sformatf("%s: cfg_ack rose at %0.3f ns, during the first reset", what, ack_rise));
+    if (!request_at_act)
+      fail($sformatf("%s: the request fell before the second reset acted", what));
+    if (!completed)
+      fail($sformatf("%s: access abandoned", what));
+    check_ack_in_reset(core_reset_act, core_reset_end, what);
+    if (!is_write)
+      check_read(result, RESET_FRAME_SIZE, core_reset_end, what);
+    check_after_reset(is_write, marker, what);
+  endtask
+
+  task automatic run_reset_access();
+    realtime delays [0:2];
+    int      trial;
+    delays = '{0.4, 2.9, 5.4};
+    trial = 0;
+
+    // one reset, falling in each of the five cfg_clk cycles after the request
+    for (int kind = 0; kind < 2; kind++)
+      for (int edges = 0; edges <= 4; edges++)
+        for (int d = 0; d < 3; d++) begin
+          access_in_reset(kind == 1, edges, delays[d], 20 + 7 * (trial % 3), 32'h06818B48 + trial);
+          trial++;
+        end
+
+    // request raised in one reset, caught by the next
+    for (int kind = 0; kind < 2; kind++)
+      for (int step = 0; step < 11; step++) begin
+        access_in_two_resets(kind == 1, 0.3 + 2.5 * step, 20 + 10 * (step % 3), 32'h06818B48 + trial);
+        trial++;
+      end
+
+    run_frames();
+  endtask
+
+  // enable clears timed against the frame begin
+
+  // Offsets are counted from the begin to the first core edge after the
+  // second cfg_clk edge of the CONTROL request, so they come in whole cycles
+  // whatever the phase between the clocks.
+  function automatic realtime request_anchor(input realtime request);
+    return core_edge_after(request + 2.0 * CFG_PERIOD_NS);
+  endfunction
+
+  function automatic int cycles_between(input realtime earlier, input realtime later);
+    return int'((later - earlier) / (2.0 * core_half_ns));
+  endfunction
+
+  // cycles from the posedge that presents the tvec marked beat to the begin
+  int begin_lead = 0;
+
+  task automatic begin_now(input int frame);
+    realtime present;
+    int      count;
+    count = begins;
+    @(negedge core_clk);
+    present = $realtime + core_half_ns;
+    tvec_stop = (frame + 1) * tvec_beats;
+    while (begins == count)
+      @(posedge core_clk);
+    begin_lead = cycles_between(present, begin_time);
+  endtask
+
+  // The tvec marked beat is held back and let go so that the frame begins
+  // the given offset ahead of a CONTROL write of 0.
+  task automatic begin_then_clear(input int frame, input int offset, output int seen);
+    realtime start;
+    realtime request;
+    realtime present;
+    int      edges;
+    int      count;
+    @(posedge cfg_clk);
+    start = $realtime;
+    edges = 0;
+    do begin
+      edges++;
+      request = start + edges * CFG_PERIOD_NS;
+      present = request_anchor(request) - real'(offset + begin_lead) * 2.0 * core_half_ns;
+    end while (present < start + 10.0 * core_half_ns);
+    count = begins;
+
+    fork
+      begin
+        #(present - core_half_ns - $realtime);
+        tvec_stop = (frame + 1) * tvec_beats;
+      end
+      begin
+        wait_cfg(edges - 1);
+        set_enable(1'b0);
+      end
+    join
+    seen = cycles_between(begin_time, request_anchor(request_rise));
+    if (begins != count + 1 || seen != offset)
+      fail($sformatf("frame %0d: %0d begins, clear at %0d cycles, planned %0d", frame,
+                     begins - count, seen, offset));
+  endtask
+
+  function automatic int delivered(input int frame);
+    return u_sink.frame == frame ? u_sink.count : 0;
+  endfunction
+
+  task automatic run_late_clear();
+    int          first_offset;
+    int          last_offset;
+    int          seen;
+    int          done;
+    int          counted;
+    int          lost;
+    int          frame;
+    int          results;
+    logic [31:0] status;
+    logic [31:0] expected;
+    first_offset = 636;
+    last_offset = 668;
+    if (int'(frames) < last_offset - first_offset + 3)
+      fail($sformatf("case %s has %0d frames, %0d needed", case_name, frames,
+                     last_offset - first_offset + 3));
+    tvec_stop = 0;
+    configure();
+    set_enable(1'b1);
+
+    // whole frame, measuring the begin lead
+    wait_core(20);
+    begin_now(0);
+    wait_results(blocks);
+    wait_core(100);
+    check_status(1, 1'b0, 1'b1, "status after a whole frame");
+    done = 1;
+    counted = 0;
+    lost = 0;
+
+    // one clear a frame, a cycle later each time
+    frame = 1;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      begin_then_clear(frame, offset, seen);
+      wait_core(200);
+      results = delivered(frame);
+      if (results == blocks)
+        counted++;
+      else
+        lost++;
+      reg_read(STATUS, status);
+      $display("frame %0d: clear at %0d cycles, %0d of %0d results delivered, STATUS %h", frame, seen,
+               results, blocks, status);
+      expected = {16'(done + (results == blocks ? 1 : 0)), 16'd0};
+      if (status !== expected)
+        fail($sformatf("frame %0d: STATUS %h after the clear at %0d cycles with %0d of %0d results delivered, expected %h",
+                       frame, status, seen, results, blocks, expected));
+      done = int'(status[31:16]);
+      frame++;
+      set_enable(1'b1);
+    end
+    if (counted == 0 || lost == 0)
+      fail($sformatf("the clears missed the end of the frame: %0d frames counted, %0d lost", counted,
+                     lost));
+
+    tvec_stop = 32'h7FFFFFFF;
+    wait_results(expected_total);
+    wait_core(100);
+    check_status(done + int'(frames) - frame, 1'b0, 1'b1, "status after the last frame");
+  endtask
+
+  // new frames straight after a clear or a short core reset
+
+  // next case from its frame 0, once every input is through the last
+  task automatic switch_case(input string name);
+    while (!(u_luma_a.finished && u_luma_b.finished && u_tvec.finished))
+      @(posedge core_clk);
+    @(negedge core_clk);
+    case_name = name;
+    load_case();
+    tvec_stop = 32'h7FFFFFFF;
+    mark_a = -1;
+    mark_b = -1;
+    mark_t = -1;
+    u_luma_a.restart();
+    u_luma_b.restart();
+    u_tvec.restart();
+    u_sink.restart();
+    $display("case %s: %0dx%0d blocks, %0d frames", case_name, width, height, frames);
+  endtask
+
+  // The DMA gives up the rest of an abandoned frame and sends the next one
+  // once its waiting beat has been dropped.
+  task automatic skip_frame(input int frame);
+    @(negedge core_clk);
+    if (u_luma_a.frame == frame)
+      u_luma_a.skip();
+    if (u_luma_b.frame == frame)
+      u_luma_b.skip();
+    u_tvec.skip_to((frame + 1) * tvec_beats);
+  endtask
+
+  // The frame must begin before CONTROL is acknowledged. A later begin
+  // means a long alignment, and the check no longer follows the clear or
+  // reset closely.
+  task automatic check_quick_begin(input int count, input string what);
+    if (begins != count + 1 || begin_time > ack_rise)
+      fail($sformatf("%s: %0d begins, the last at %0.3f ns, CONTROL acknowledged at %0.3f ns", what,
+                     begins - count, begin_time, ack_rise));
+  endtask
+
+  // Frames go in pairs. The first is cleared with the output stalled from
+  // its begin, a cycle later in each pair. The second begins as soon as
+  // CONTROL is set again, so that few gated clock edges pass between the
+  // clear and the begin, and it runs to its end.
+  task automatic restart_after_clear(input int first_offset, input int last_offset);
+    int frame;
+    int seen;
+    int done;
+    int count;
+    if (int'(frames) < 2 * (last_offset - first_offset + 1) + 1)
+      fail($sformatf("case %s has %0d frames, %0d needed", case_name, frames,
+                     2 * (last_offset - first_offset + 1) + 1));
+    tvec_stop = 0;
+    configure();
+    set_enable(1'b1);
+    wait_core(20);
+    begin_now(0);
+    wait_results(blocks);
+    done = 1;
+
+    frame = 1;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      sink_hold = 1'b1;
+      begin_then_clear(frame, offset, seen);
+      $display("frame %0d: clear at %0d cycles, result held %b, inputs at frame %0d, %0d and %0d", frame,
+               seen, mv_valid, u_luma_a.frame, u_luma_b.frame, u_tvec.index / tvec_beats);
+      skip_frame(frame);
+      wait_core(50);
+      sink_hold = 1'b0;
+      wait_core(100 + (100 * (offset - first_offset)) / (last_offset - first_offset + 1));
+      u_sink.allow_abandon();
+      check_status(done, 1'b0, 1'b0, "status after the clear with the output stalled");
+
+      configure();
+      tvec_stop = (frame + 2) * tvec_beats;
+      count = begins;
+      set_enable(1'b1);
+      check_quick_begin(count, $sformatf("frame %0d after the clear", frame + 1));
+      while (!(u_sink.frame == frame + 1 && u_sink.count == blocks))
+        @(posedge core_clk);
+      done++;
+      frame += 2;
+    end
+
+    tvec_stop = 32'h7FFFFFFF;
+    wait_results(expected_total);
+    wait_core(100);
+    check_status(done + int'(frames) - frame, 1'b0, 1'b1, "status after the last frame");
+  endtask
+
+  // A result waits on the stalled output, with every input through the
+  // frame, when the core reset falls.
+  task automatic restart_after_reset(input int shortest, input int longest);
+    int frame;
+    int first;
+    int tries;
+    int count;
+    configure();
+    sink_hold = 1'b1;
+    set_enable(1'b1);
+    frame = 0;
+    for (int cycles = shortest; cycles <= longest; cycles++) begin
+      tries = 0;
+      while (tries < 2000 && !(mv_valid && u_luma_a.frame > frame && u_luma_b.frame > frame &&
+                               u_tvec.index >= (frame + 1) * tvec_beats)) begin
+        @(posedge core_clk);
+        tries++;
+      end
+      if (tries == 2000)
+        fail($sformatf("frame %0d: no result held with every input through the frame", frame));
+      wait_core(16 * (cycles % 3));
+      $display("frame %0d: core reset of %0d cycles", frame, cycles);
+      pulse_core_reset(cycles);
+      expect_idle = 1'b1;
+      configure();
+      count = begins;
+      realign(first, $sformatf("a core reset of %0d cycles", cycles));
+      check_quick_begin(count, $sformatf("frame %0d after the reset", first));
+      frame = first;
+    end
+
+    sink_hold = 1'b0;
+    wait_results(expected_total);
+    wait_core(100);
+    check_status(1, 1'b0, 1'b1, "status after the last frame");
+  endtask
+
+  task automatic run_restart();
+    string base;
+    base = case_name;
+    restart_after_clear(612, 688);
+    for (int w = 3; w <= 6; w++) begin
+      set_enable(1'b0);
+      switch_case($sformatf("%s_%0d", base, w));
+      restart_after_reset(3, 16);
+    end
+  endtask
+
   // register checks against a copy of the expected contents
   logic [31:0] shadow [0:8];
 
@@ -1064,6 +1494,9 @@ module galley_me_tb;
       "enable":     run_enable();
       "registers":  run_registers();
       "idle":       run_idle();
+      "reset_access": run_reset_access();
+      "late_clear": run_late_clear();
+      "restart":    run_restart();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 

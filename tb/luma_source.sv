@@ -26,6 +26,7 @@ module luma_source #(
 );
 
   logic [31:0] random_state = 32'h1;
+  logic        skip_frame = 1'b0;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     state = state ^ (state << 13);
@@ -115,6 +116,19 @@ module luma_source #(
     return word;
   endfunction
 
+  // from frame 0 again, once every frame of the case has been sent
+  function automatic void restart();
+    frame = 0;
+    beat = 0;
+    finished = 1'b0;
+    skip_frame = 1'b0;
+  endfunction
+
+  // the rest of the frame is dropped once the waiting beat has passed
+  function automatic void skip();
+    skip_frame = 1'b1;
+  endfunction
+
   // strip beats in frame order, with random gaps
   always @(posedge clk) begin
     int frame_beats;
@@ -147,6 +161,13 @@ module luma_source #(
             next_frame = frame + 1;
           end
         end
+        if (skip_frame && next_beat != 0) begin
+          next_beat = 0;
+          next_frame = next_frame + 1;
+          frame <= next_frame;
+          beat <= 0;
+        end
+        skip_frame <= 1'b0;
         if (next_frame >= int'(frames)) begin
           valid <= 1'b0;
           finished <= 1'b1;

@@ -58,6 +58,17 @@ module result_sink (
     return expected.size();
   endfunction
 
+  // position back to the start, for the next case of a run
+  function automatic void restart();
+    frame = -1;
+    count = 0;
+    first_frame = 0;
+    abandoned_frame = -1;
+    next_index = 0;
+    mark_due = 1'b0;
+    may_abandon = 1'b0;
+  endfunction
+
   // The next frame mark starts frame first_frame at the earliest, the frame on
   // which the DMA streams align after a disturbance. The count itself restarts
   // only on a mark.

@@ -15,6 +15,7 @@ module tvec_source (
 
   logic [63:0] beats[$];
   logic [31:0] random_state = 32'h1;
+  int          skip_index = 0;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     state = state ^ (state << 13);
@@ -36,6 +37,17 @@ module tvec_source (
     return beats.size();
   endfunction
 
+  function automatic void restart();
+    index = 0;
+    finished = 1'b0;
+    skip_index = 0;
+  endfunction
+
+  // beats before position are dropped once the waiting beat has passed
+  function automatic void skip_to(input int position);
+    skip_index = position;
+  endfunction
+
   // beats of the case file in order, with random gaps
   always @(posedge clk) begin
     if (!run) begin
@@ -51,6 +63,10 @@ module tvec_source (
       end
 
       if (!valid || ready) begin
+        if (next_index < skip_index) begin
+          next_index = skip_index;
+          index <= skip_index;
+        end
         if (next_index >= beats.size()) begin
           valid <= 1'b0;
           finished <= 1'b1;
