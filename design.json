@@ -68,15 +68,12 @@
       "+test=edges +case=edges",
       "+test=conflict +case=conflict",
       "+test=mismatch +case=mismatch",
-      "+test=core_reset +case=core_reset",
+      "+test=core_reset,reset_access +case=core_reset,reset_access",
       "+test=cfg_reset +case=cfg_reset",
-      "+test=enable +case=enable",
+      "+test=enable,late_clear,restart +case=enable,late_clear,restart",
       "+test=registers +case=registers",
       "+test=idle +case=idle",
-      "+test=weak +case=weak",
-      "+test=reset_access +case=reset_access",
-      "+test=late_clear +case=late_clear",
-      "+test=restart +case=restart"
+      "+test=weak +case=weak"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,6 +60,10 @@ module cfg_master (
     accesses++;
   endtask
 
+  function automatic void clear_errors();
+    errors = 0;
+  endfunction
+
   // handshake and read data rules
   always @(posedge clk) begin
     if (checking) begin

@@ -82,6 +82,9 @@ module galley_me_tb;
   int          expected_total = 0;
 
   // run state
+  string   tests [$];
+  string   cases [$];
+  int      test_index = 0;
   string   test_name = "";
   string   case_name = "";
   string   case_dir = "tests/cases";
@@ -93,8 +96,12 @@ module galley_me_tb;
   logic    sink_hold = 1'b0;
   int      tvec_stop = 32'h7FFFFFFF;
   int      errors = 0;
+  int      run_errors = 0;
+  string   failed_tests = "";
+  logic    reported = 1'b0;
   longint  cycle = 0;
   longint  start_cycle = 0;
+  longint  run_start_cycle = 0;
 
   galley_me dut (
     .core_clk     (core_clk),
@@ -218,14 +225,40 @@ module galley_me_tb;
     return errors + u_sink.mismatches + u_sink.extra_beats + u_sink.mark_errors + u_cfg.errors;
   endfunction
 
-  function automatic void report();
+  function automatic void add_failed(input string name);
+    failed_tests = failed_tests == "" ? name : {failed_tests, ", ", name};
+  endfunction
+
+  // Report only once. The simulation ends after the time step of $finish,
+  // so a stop in one process can meet a report from another in that step.
+  function automatic void report_test();
     int count;
+    if (reported)
+      return;
     count = total_errors();
-    $display("FIGURE cycles %0d", cycle - start_cycle);
-    if (count == 0)
+    run_errors += count;
+    if (count == 0) begin
+      $display("TEST PASS %s, case %s, %0d cycles", test_name, cases[test_index], cycle - start_cycle);
+    end else begin
+      $display("TEST FAIL %s, case %s: %0d errors", test_name, cases[test_index], count);
+      add_failed(test_name);
+    end
+  endfunction
+
+  // Tests that a stop leaves out are failed, not skipped.
+  function automatic void report_run(input string stop);
+    if (reported)
+      return;
+    reported = 1'b1;
+    for (int t = test_index + 1; t < tests.size(); t++) begin
+      $display("TEST FAIL %s, case %s: not run, %s", tests[t], cases[t], stop);
+      add_failed(tests[t]);
+    end
+    $display("FIGURE cycles %0d", cycle - run_start_cycle);
+    if (failed_tests == "")
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors in run %s, case %s", count, test_name, case_name);
+      $display("BENCH FAIL: %0d errors in %s", run_errors, failed_tests);
   endfunction
 
   // A reset acts on the third edge after the fall and lasts until the third
@@ -393,10 +426,11 @@ module galley_me_tb;
     else
       quiet_cycles++;
     last_accesses = u_cfg.accesses;
-    if (quiet_cycles > WATCHDOG_CYCLES || cycle > CYCLE_LIMIT) begin
-      fail($sformatf("watchdog: no progress for %0d cycles at cycle %0d, %0d of %0d results",
-                     quiet_cycles, cycle, u_sink.next_index, expected_total));
-      report();
+    if (quiet_cycles > WATCHDOG_CYCLES || cycle - start_cycle > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: no progress for %0d cycles at cycle %0d of %s, %0d of %0d results",
+                     quiet_cycles, cycle - start_cycle, test_name, u_sink.next_index, expected_total));
+      report_test();
+      report_run($sformatf("the watchdog stopped %s", test_name));
       $finish;
     end
   end
@@ -1454,35 +1488,18 @@ module galley_me_tb;
     run_frames();
   endtask
 
-  // sequence
-  initial begin
-    for (int i = 0; i < PARAM_WORDS; i++)
-      params[i] = '0;
-    for (int i = 0; i < 4; i++)
-      update[i] = '0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = test_name;
-    void'($value$plusargs("cases=%s", case_dir));
-    $display("run %s, case %s", test_name, case_name);
+  // tests of a run
+  function automatic void split_list(input string text, ref string items [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
-    load_case();
-    if (errors != 0) begin
-      report();
-      $finish;
-    end
-
-    // power-up reset of both domains
-    wait_cfg(6);
-    #(1.37);
-    core_rst_n = 1'b1;
-    #(3.11);
-    cfg_rst_n = 1'b1;
-    wait_cfg(4);
-
-    start_cycle = cycle;
-    run = 1'b1;
+  task automatic run_test();
     case (test_name)
       "workload":   run_workload();
       "stalls":     run_stalls();
@@ -1497,13 +1514,118 @@ module galley_me_tb;
       "reset_access": run_reset_access();
       "late_clear": run_late_clear();
       "restart":    run_restart();
-      default:      fail($sformatf("unknown run %s", test_name));
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
-    wait_core(200);
-    if (u_sink.next_index != expected_total)
-      fail($sformatf("%0d of %0d results compared", u_sink.next_index, expected_total));
-    report();
+  // Both domains are reset between the tests of a run, so that each test
+  // starts from the reset values and a frame count of zero as at power-up.
+  // The inputs restart from the first beat of the next case and draw their
+  // gaps from its seed.
+  task automatic reset_for_next_test();
+    @(posedge core_clk);
+    #(core_half_ns * 0.6);
+    run = 1'b0;
+    core_rst_n = 1'b0;
+    start_cycle = cycle;
+    expect_idle = 1'b1;
+    expect_quiet = 1'b0;
+    sink_hold = 1'b0;
+    pending_done = 1'b0;
+    tvec_stop = 32'h7FFFFFFF;
+    u_cfg.hold_after_ack = 0;
+    mark_a = -1;
+    mark_b = -1;
+    mark_t = -1;
+    begin_lead = 0;
+    u_luma_a.restart();
+    u_luma_b.restart();
+    u_tvec.restart();
+    u_sink.restart();
+    @(posedge cfg_clk);
+    #(1.7);
+    cfg_rst_n = 1'b0;
+  endtask
+
+  task automatic release_for_next_test();
+    wait_cfg(6);
+    @(posedge core_clk);
+    #(core_half_ns * 0.7);
+    core_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    #(3.1);
+    cfg_rst_n = 1'b1;
+    wait_cfg(4);
+  endtask
+
+  // sequence
+  initial begin
+    string list;
+    string stop;
+    for (int i = 0; i < PARAM_WORDS; i++)
+      params[i] = '0;
+    for (int i = 0; i < 4; i++)
+      update[i] = '0;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    split_list(list, tests);
+    if ($value$plusargs("case=%s", list)) begin
+      split_list(list, cases);
+      if (cases.size() != tests.size())
+        fail($sformatf("%0d cases given for %0d tests", cases.size(), tests.size()));
+    end
+    for (int t = cases.size(); t < tests.size(); t++)
+      cases.push_back(tests[t]);
+    void'($value$plusargs("cases=%s", case_dir));
+
+    for (int t = 0; t < tests.size(); t++) begin
+      test_index = t;
+      test_name = tests[t];
+      case_name = cases[t];
+      if (t > 0) begin
+        errors = 0;
+        u_sink.clear_errors();
+        u_cfg.clear_errors();
+        reset_for_next_test();
+      end
+      $display("test %s, case %s", test_name, case_name);
+
+      load_case();
+      if (errors != 0) begin
+        report_test();
+        stop = $sformatf("%s could not start", test_name);
+        break;
+      end
+
+      // power-up reset of both domains
+      if (t == 0) begin
+        wait_cfg(6);
+        #(1.37);
+        core_rst_n = 1'b1;
+        #(3.11);
+        cfg_rst_n = 1'b1;
+        wait_cfg(4);
+        run_start_cycle = cycle;
+      end else begin
+        release_for_next_test();
+      end
+
+      start_cycle = cycle;
+      run = 1'b1;
+      run_test();
+
+      wait_core(200);
+      if (u_sink.next_index != expected_total)
+        fail($sformatf("%0d of %0d results compared", u_sink.next_index, expected_total));
+
+      // every input through its case before the next test
+      if (t + 1 < tests.size())
+        while (!(u_luma_a.finished && u_luma_b.finished && u_tvec.finished))
+          @(posedge core_clk);
+      report_test();
+    end
+
+    report_run(stop);
     $finish;
   end
 

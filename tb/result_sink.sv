@@ -69,6 +69,12 @@ module result_sink (
     may_abandon = 1'b0;
   endfunction
 
+  function automatic void clear_errors();
+    mismatches = 0;
+    extra_beats = 0;
+    mark_errors = 0;
+  endfunction
+
   // The next frame mark starts frame first_frame at the earliest, the frame on
   // which the DMA streams align after a disturbance. The count itself restarts
   // only on a mark.
