@@ -129,12 +129,20 @@ run                purpose
                    the frame are complete. Another reset falls from idle
                    while a register read is acknowledged, and the read data
                    must hold until the acknowledge falls. The frame after each
-                   reset is checked in full.
+                   reset is checked in full. The same run then carries
+                   ``reset_access``: reads and writes caught by a core reset
+                   falling in each of the five ``cfg_clk`` cycles after the
+                   request, and requests raised in one core reset and caught
+                   by a second
 ``cfg_reset``      register port reset alone in mid-traffic, access in the
                    first cycle after it ends
 ``enable``         enable cleared in mid-frame and set again while unmarked
                    beats wait at the inputs. The frame after each new enable
-                   is checked in full.
+                   is checked in full. The same run then carries
+                   ``late_clear`` (clears across the end of a frame against
+                   STATUS frames done) and ``restart`` (frames that begin
+                   straight after a clear or a short core reset, with the
+                   assertions on)
 ``registers``      reset values, read back, clamping, unmapped addresses
 ``idle``           clock running with estimation off, for the idle power
 ``weak``           reference blocks on a strong ramp, with a flat candidate
