@@ -127,7 +127,10 @@ named; none is committed. `make signoff` builds them all.
 
 The RTL is frozen at commit `b4be5b7`, whose last change was the weak-pixel
 rule of the lane cost. Later RTL changes need a reason from a report, a
-review finding or a failing test. Synthesis of the frozen RTL gives 93,466
+review finding or a failing test. Commit `9a319d6` is the last such change:
+the register port's handshake across a core reset, the frame end counted
+at an enable clear and the recursion assertion, for the failing bench tests
+`reset_access`, `late_clear` and `restart` (`doc/testbench.rst`). Synthesis of the frozen RTL gives 93,466
 cells and 12,412 um2 of standard cells, with 27,004 um2 of macros. At 52%
 starting utilization and 1.6:1 these size the outline (`doc/floorplan.rst`,
 section Outline):
