@@ -102,6 +102,14 @@ E11       ECO            +69.3    -      +11.9    -         -     nothing to rep
 F13       final views    +69.3    -      +11.9    -         0     44,188 (58%)
 S14       sign-off       +69.3    0      +11.9    -         0     -
 S15       release        +69.3    0      +11.9    -         0     -
+P15       placement      +136.0   0      -        -         -     -
+C18       tree, repair   +58.3    0      +2.1     -         -     -
+R25       global route   +43.2    -      +19.5    -         -     -
+R26       detailed route +52.8    -      +10.0    -         0     -
+E12       ECO            +52.8    -      +10.0    -         -     nothing to repair
+F14       final views    +52.8    -      +10.0    -         0     44,201 (58%)
+S16       sign-off       +52.8    0      +10.0    -         0     -
+S17       sign-off       +52.8    0      +10.0    -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -197,6 +205,15 @@ hold at FF +11.9 ps, and every own check passing (record F13). S15 is the releas
 run on the same views, SIGNOFF PASS. R23's hold
 is global route's own view, with that margin; R24's and E11's timing is
 the ECO's extraction of the routed database, F13's the final stage's own.
+
+P15 to S16 are run F14, one ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of ``1b22dc1`` in 3 hours 47 minutes, on the repaired RTL and
+the functional SDC that holds ``scan_en`` at 0: SIGNOFF PASS, but the port
+clock and RC table own checks failed (record F14). S17 is a full sign-off
+run with ``--release`` on the same views at ``1b217f4``, whose bench carries
+the three tests added for the repairs. R25's hold is global route's own
+view, with the inputs' margin; R26's and E12's timing is the ECO's
+extraction of the routed database, F14's the final stage's own.
 
 Record D04 measures, on F11's build, where hold falls between global
 route and sign-off: register paths keep their estimate within a few

@@ -10,48 +10,49 @@ datapath and 6 vector SRAMs.
 
 ![Routed layout](runs/final_layout.png)
 
-The picture is the final database of run F13 (`runs/f13_closing.rst`),
+The picture is the final database of run F14 (`runs/f14_closing.rst`),
 drawn by `scripts/layout_picture.sh build/flow/final.odb
-runs/final_layout.png F13`: the 22 RAMs, the standard cells coloured by
+runs/final_layout.png F14`: the 22 RAMs, the standard cells coloured by
 unit, and the pins on the die edge, without routing, fill and taps. Logic
 cells that synthesis left without a unit name take the unit of the cells
 around them, so the borders between units are approximate.
 
 ## Targets
 
-The figures are run F13's (`runs/f13_closing.rst`): one `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit `6d673b3`, in 3 h 30
-min 29 s. Its sign-off run S14 ended `SIGNOFF PASS galley_me: 28 passed`,
-every own check of `doc/checks.rst` passed on the same final views, and
-`runs/signoff.csv` is S14's. Run F12 (sign-off S12), the previous pass and
-the views of Release 1.0, is given beside it. Slack on paths through the
-RAMs and every power figure rest on the RAMs' typical-only views and are
-estimates.
+The figures are run F14's (`runs/f14_closing.rst`): one `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit `1b22dc1`, with the
+repaired RTL and functional SDC, in 3 h 46 min 40 s. Its sign-off run S16
+ended `SIGNOFF PASS galley_me: 28 passed`, and `runs/signoff.csv` is
+S16's, but two own checks of `doc/checks.rst` failed on the same final
+views: the port clock check and the RC table check. Run F13 (sign-off S14),
+the last run on which every own check passed and the views of Release 1.1,
+is given beside it. Slack on paths through the RAMs and every power figure
+rest on the RAMs' typical-only views and are estimates.
 
-| target | limit | F13 (S14) | F12 (S12) | from |
+| target | limit | F14 (S16) | F13 (S14) | from |
 |---|---|---|---|---|
 | block interval within a row | at most 48 cycles | 48.000 | 48.000 | bench `workload` |
 | cycles a block over whole rows | at most 51.4 | 48.65 | 48.65 | bench `workload` |
-| setup, `func` and `shift`, every corner | met | met, +69.3 ps at SS, +245.3 at TT, +319.3 at FF; `shift` +442.2 at SS | met, +73.4 ps at SS, +247.0 at TT, +324.5 at FF; `shift` +450.5 at SS | `slack` |
-| hold, every corner | met | met, +11.9 ps at FF, +23.2 at TT, +36.4 at SS | met, +3.5 ps at FF, +10.4 at TT, +11.3 at SS | `slack` |
-| slew | Liberty's 320 ps | met, 279 ps at SS | met, 307.2 ps at SS | `electrical` |
-| static IR drop per rail | at most 3% | met, 2.388% (16.7 mV) on VSS | met, 2.387% (16.7 mV) on VSS | `ir` |
+| setup, `func` and `shift`, every corner | met | met, +52.8 ps at SS, +234.5 at TT, +315.5 at FF; `shift` +459.0 at SS | met, +69.3 ps at SS, +245.3 at TT, +319.3 at FF; `shift` +442.2 at SS | `slack` |
+| hold, every corner | met | met, +10.0 ps at FF, +24.6 at TT, +33.3 at SS | met, +11.9 ps at FF, +23.2 at TT, +36.4 at SS | `slack` |
+| slew | Liberty's 320 ps | met, 302.9 ps at SS | met, 279 ps at SS | `electrical` |
+| static IR drop per rail | at most 3% | met, 2.386% (16.7 mV) on VSS, 1.73% on VDD, with the supply fed at 16 um bumps on a 50 um grid for each rail over the block, which leaves the SoC 1.27% on VDD and 0.61% on VSS of the 3% (`doc/integration.rst`, section Bumps) | met, 2.388% (16.7 mV) on VSS | `ir` |
 | DRC, LVS, routing | clean | clean | clean | `drc`, `lvs`, `routing` |
-| clock slew | 60 ps | met, 54.4 ps; skew 101.1 ps and latency 445.5 ps at SS | met, 52.7 ps; skew 91.8 ps and latency 440.4 ps at SS | `clocks` |
-| skew at port registers | 62.5 ps | met, 27.7 ps at SS | met, 33.8 ps at SS | `clocks` |
-| full-load power | recorded | 159.89 mW with RAMs (estimate) | 159.89 mW with RAMs (estimate) | `power` |
-| SLVT share of cells | at most 28% | 4.46% (5,171 of 116,057) | 4.46% (5,165 of 115,815) | `make physical-check-vt` |
-| starting utilization | 52% | 52.00% | 52.00% | `make physical-check-outline` |
+| clock slew | 60 ps | met, 49.5 ps; skew 106.7 ps and latency 443.6 ps at SS | met, 54.4 ps; skew 101.1 ps and latency 445.5 ps at SS | `clocks` |
+| skew at port registers | 62.5 ps | met, 30.0 ps at SS | met, 27.7 ps at SS | `clocks` |
+| full-load power | recorded | 159.47 mW with RAMs (estimate) | 159.89 mW with RAMs (estimate) | `power` |
+| SLVT share of cells | at most 28% | 3.59% (4,188 of 116,576) | 4.46% (5,171 of 116,057) | `make physical-check-vt` |
+| starting utilization | 52% | 51.92% | 52.00% | `make physical-check-outline` |
 | die area, outline fixed at RTL freeze | at most 78,261 um2 | 78,260 um2 | 78,260 um2 | `design` |
-| clock skew at port registers, `mv` launch insertion | skew within 37 ps, insertion within 588 ps at SS | pass: skew 23.6 ps (`tvec`, FF), `mv` 506.0 ps | pass: skew 33.3 ps (`tvec`, FF), `mv` 506.1 ps | `make physical-check-port-clocks` |
-| idle standard-cell power | at most 15% of full load | pass, 6.23% (2.442 of 39.203 mW, estimate) | pass, 6.23% (2.441 of 39.196 mW, estimate) | `make idle-power` |
-| pre-route RC against OpenRCX, M2-M7 | within 5% | pass, within 3% on every layer and clock | pass, within 3% on every layer and clock | `make physical-check-rc` |
-| 1,000 worst endpoints after global route | 95% within 40 ps | pass, 97.8% (median 16.9 ps) | pass, 96.0% (median 12.6 ps) | `make physical-check-endpoints` |
-| stage slack less margin against signed-off WNS | within 25 ps | pass: placement 72.2, tree 78.6, global route 64.3 ps against +69.3 ps (2.9, 9.3 and 5.0 ps off) | pass: placement 72.2, tree 78.6, global route 64.7 ps against +73.4 ps (1.2, 5.2 and 8.7 ps off) | `make physical-check-stages` |
-| scan shift through every chain | every chain | pass, 16 chains, 19,422 flops | pass, 16 chains, 19,422 flops | `make scan-shift` |
+| clock skew at port registers, `mv` launch insertion | skew within 37 ps, insertion within 588 ps at SS | **fail**: skew 50.9 ps (`luma_b`, SS) against 37; `mv` 488.1 ps | pass: skew 23.6 ps (`tvec`, FF), `mv` 506.0 ps | `make physical-check-port-clocks` |
+| idle standard-cell power | at most 15% of full load | pass, 6.10% (2.367 of 38.778 mW, estimate) | pass, 6.23% (2.442 of 39.203 mW, estimate) | `make idle-power` |
+| pre-route RC against OpenRCX, M2-M7 | within 5% | **fail**: clock wires R -5% (17.7 against 18.7 ohm/um extracted); every layer within 3% | pass, within 3% on every layer and clock | `make physical-check-rc` |
+| 1,000 worst endpoints after global route | 95% within 40 ps | pass, 99.5% (median 11.6 ps) | pass, 97.8% (median 16.9 ps) | `make physical-check-endpoints` |
+| stage slack less margin against signed-off WNS | within 25 ps | pass: placement 46.0, tree 48.3, global route 33.2 ps against +52.8 ps (6.8, 4.5 and 19.6 ps off) | pass: placement 72.2, tree 78.6, global route 64.3 ps against +69.3 ps (2.9, 9.3 and 5.0 ps off) | `make physical-check-stages` |
+| scan shift through every chain | every chain | pass, 16 chains, 19,423 flops | pass, 16 chains, 19,422 flops | `make scan-shift` |
 | control outputs known after reset, four-state | every output | pass, all seven | pass, all seven | `make fourstate` |
-| cells at synthesis | about 50,000, ceiling 100,000 | 93,444 | 93,444 | `size` |
-| `make signoff` from a clean checkout | within 5 hours | met, 3 h 30 min 29 s in one invocation at one commit: GDS after 2 h 00 min, sign-off 59 min, own checks 28 min | met, 4 h 02 min 53 s in one invocation at one commit: GDS after 2 h 32 min, sign-off 60 min, own checks 27 min | `runs/f13_closing.rst`, `runs/f12_closing.rst` |
+| cells at synthesis | about 50,000, ceiling 100,000 | 93,029 | 93,444 | `size` |
+| `make signoff` from a clean checkout | within 5 hours | 3 h 46 min 40 s in one invocation at one commit: GDS after 2 h 04 min, sign-off 68 min, own checks 31 min; ended with two own checks failed | met, 3 h 30 min 29 s in one invocation at one commit: GDS after 2 h 00 min, sign-off 59 min, own checks 28 min | `runs/f14_closing.rst`, `runs/f13_closing.rst` |
 
 Names in the last column without `make` are checks of the sign-off command.
 
@@ -61,24 +62,38 @@ value, 32, so the count was not brought nearer 50,000
 
 ## Status
 
-**The block is signed off on run F13's final views** (S14: SIGNOFF PASS,
-`signoff/pending` empty, every own check passing), and the closing
-criterion is met: F13 was one `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone of commit `6d673b3`, at that one commit, in 3 h 30 min 29 s,
-with no stage run again and no command given by hand. The route check
-found no marker at the same place in both grids and the ECO found nothing
-to repair, so the routed database went to the final stage as it was. Run
-F12 met the same criterion at `817c8b8` in 4 h 02 min 53 s.
+**The block is not closed on run F14.** F14 is one `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit `1b22dc1`, in 3 h 46
+min 40 s, and its sign-off run S16 gave SIGNOFF PASS with 28 checks passed.
+Two own checks failed on its final views, and both stand in
+`signoff/pending` as the project's own rows:
 
-F13 differs from F12 in one flow change: the tree and global-route stages
-repair the data inputs' hold with 15 ps more margin, because global route
-read their hold about 17 ps above sign-off (`runs/d04_hold_drop.rst`).
-Hold at FF rose from +3.5 to +11.9 ps, and the worst data input from +3.5
-to +23.1 ps; setup fell from +73.4 to +69.3 ps on a path that the change
-does not touch.
+- port clocks: the clock arrivals at the `luma_b` port registers spread
+  over 50.9 ps at SS against 37 ps. `u_luma_b_input.in_ready` and `marked`
+  sit on an ungated leaf at 458 ps, the `out_data` registers behind their
+  clock gate at 508 ps. Sign-off's own port skew, the distance from the
+  mean arrival, is 30.0 ps against 62.5 ps.
+- RC table: the flow's clock wire resistance, 17.7 ohm/um, is 5.5% under
+  the 18.7 ohm/um that OpenRCX extracts from F14's clock routing, against a
+  bar of 5%. Every routing layer is within 3%.
 
-The integration notes (`doc/integration.rst`) take their figures from F13
-and S14, written by `scripts/integration_figures.py` on F13's build (the
+F14 lays out the repaired RTL of commit `9a319d6` (the register port's
+handshake across a core reset, the frame end counted at an enable clear,
+the recursion assertion) and the functional SDC that holds `scan_en` at 0
+as it is handed off (`1b22dc1`). The flow is otherwise F13's. Setup fell
+from +69.3 to +52.8 ps and hold at FF from +11.9 to +10.0 ps, both on paths
+that the repairs do not touch.
+
+F14's sign-off ran the bench of `1b22dc1`, which lacks the three tests
+`reset_access`, `late_clear` and `restart` (`doc/testbench.rst`). A full
+sign-off run S17 (`signoff run --release`) ran at commit `1b217f4` on F14's
+views with the bench that carries them (`runs/f14_closing.rst`).
+
+Run F13 at `6d673b3` is the last run on which sign-off and every own check
+passed, and it carries the four defects that F14 repairs.
+
+The integration notes (`doc/integration.rst`) take their figures from F14
+and S16, written by `scripts/integration_figures.py` on F14's build (the
 `make integration-figures` script).
 
 ## Releases
@@ -98,10 +113,14 @@ F12's final views: S12 (`--record`) and the release run S13 both ended
 SIGNOFF PASS, and every own check passed (`runs/f12_closing.rst`). Release
 1.1 adds the data inputs' hold margin at the tree and global route.
 
-Nothing is pending. Later commits add S14's record (`runs/signoff.csv`),
-the run records, the layout picture, documents and a shared set-up of two
-own-check scripts; none changes a flow or sign-off input. The open items
-below are weaknesses, not failed checks.
+Both releases carry the four defects that commit `9a319d6` and `1b22dc1`
+repair: a register access caught by a core reset can be acknowledged with
+zero and lose its write, STATUS can miss a frame whose last result is
+queued as an enable clear lands, the recursion assertion can fire after a
+clear or a short core reset, and their hand-off `galley_me_func.sdc` leaves
+`scan_en` free in a session without `SIGNOFF_MODE`. F14, which repairs
+them, is not released, because two own checks fail on it (section
+Status).
 
 ## Hand-off
 
@@ -145,21 +164,30 @@ section Outline):
 Closed: the specification and interface, the design review with a test or
 run for every finding (R1 to R37, R28 to R37 on the floorplan and the clock
 tree), the bit-exact model and its cases, the full RTL (32 lanes), the
-testbench with all twelve runs passing, coverage (100% of lines and
-branches) and mutants at the sign-off bars (27 of 30, 16 of 20, the
-survivors each shown invisible at the ports in `doc/verification.rst`), the
-four-state reset check, the constraints of both modes, the flow to GDS with
-an ECO on the routed database and the router's check ahead of it, the
-hand-off views with their check (`make views`, `make views-check`), and CI
-with its parts side by side (18 min 52 s from a clean clone of `6d673b3`
-with an empty HOME on seven cores beside a flow run). Sign-off: run F13,
-one `make signoff` from a clean clone of `6d673b3` in 3 h 30 min 29 s,
-gave SIGNOFF PASS (S14) with `signoff/pending` empty, and every own check
-passed on its final views: RC table, endpoints, stage margins, port clocks,
-SLVT, outline, idle power, scan shift, four-state and the views check.
+testbench with all twelve runs passing (fifteen tests, two runs carrying
+several), coverage and mutants at the sign-off bars (1,207 of 1,207 lines and 514 of
+514 branches; mutants 26 of 30 and 16 of 20 in control logic, the survivors each shown invisible at the ports in
+`doc/verification.rst`), the four-state reset check, the constraints of
+both modes, the flow to GDS with an ECO on the routed database and the
+router's check ahead of it, the hand-off views with their check (`make
+views`, `make views-check`, which also reads the hand-off functional SDC
+as a top would), and CI with its parts side by side (28 min 55 s from a clean clone of `1b217f4`
+with an empty HOME on five cores beside a sign-off run). Sign-off of
+the repaired design: run F14 gave SIGNOFF PASS (S16), and eight of the ten
+own checks passed on its final views: endpoints, stage margins, SLVT,
+outline, idle power, scan shift, four-state and the views check.
 
 Open:
 
+- Port clocks on F14: the `luma_b` port registers' clock arrivals spread
+  over 50.9 ps at SS against the check's 37 ps. The tree keeps each port
+  register on its own leaf, but it does not balance the ungated port
+  registers of an interface (`in_ready`, `marked`) against those behind a
+  clock gate (`out_data`), and on F14 the gated subtree of `luma_b` came out
+  50 ps later. F13's widest spread was 23.6 ps.
+- RC table on F14: the table's clock wire resistance was fitted on F02 and
+  reads 5.5% under F14's extracted clock wires, beyond the 5% bar. A new
+  fit changes a flow input, so it waits for the next run.
 - Routing again on the routed database: with one clock leaf cleared on
   F11's `route.odb`, the router kept 912 M1/M2 spacing markers between
   clock nets and `VSS` through two iterations and stopped with DRT-1231.
@@ -170,7 +198,7 @@ Open:
   away (`runs/f12_closing.rst`). F12 and F13 did not take this path. The route
   check sends nets to the router only for markers at the same place in both
   grids, but a real marker would still go down it.
-- Hold at FF is +11.9 ps in S14, on a register scan path, which leaves
+- Hold at FF is +10.0 ps in S16, on a register path, which leaves
   the 4 to 6 ps by which flat timing at a top can read hold worse than the
   block alone. The data inputs reach it by a margin, not by a fix at the
   cause: global route still reads their hold high, because the input
@@ -181,12 +209,15 @@ Open:
 - The clock tree still balances the ungated registers with delay chains
   (review finding R30), and the RAM clock taps land 11 to 30 ps before
   their registers' median by the tree's estimate (R33).
-- Detailed routing peaks at 46 GB of the machine's 47 (45.8 GB in F13),
+- Setup on F14 signed off at +52.8 ps, 16.5 ps below F13, after placement
+  and the tree ended 26 and 30 ps lower on the same flow; the tree's hold
+  repair inserted 13,415 buffers against F13's 6,852.
+- Detailed routing peaks at 46 GB of the machine's 47 (45.6 GB in F14),
   and the router's checker at 36.6 GB, so nothing else may run beside them.
 - Global route's results do not repeat exactly between runs at the same
   thread count (hold before repair -5.5 ps in F09, -7.6 ps in F10, -7.2 ps
-  in F11, -8.9 ps in F12, on the same tree; F13's -10.9 ps includes the
-  inputs' margin).
+  in F11, -8.9 ps in F12, on the same tree; F13's -10.9 ps and F14's
+  -3.4 ps include the inputs' margin).
 
 The design is one flat level, so there is no flat-timing check across a
 hierarchy.
@@ -200,13 +231,13 @@ sign-off: only its verdict SIGNOFF PASS signs the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, four-state reset check and sequencer unit test, the `signoff` bench with coverage and mutants, and the flow through placement with the floorplan check and `signoff --early`, the three side by side with their logs in `build/ci` (20 min 44 s from a clean clone on 4 cores, against 28 min 07 s one after another; 18 min 52 s on seven cores beside a flow run, at `6d673b3`) |
+| `make ci` | the test command: model checks, four-state reset check and sequencer unit test, the `signoff` bench with coverage and mutants, and the flow through placement with the floorplan check and `signoff --early`, the three side by side with their logs in `build/ci` (20 min 44 s from a clean clone on 4 cores, against 28 min 07 s one after another; 28 min 55 s on five cores beside a sign-off run, at `1b217f4`) |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, each stage redone only when its inputs' content changes |
 | `make stitch cts route detail eco final` | scan stitching, clock tree, global route with repair, detailed route with fill, the ECO, and the final views with the GDS |
 | `make eco` | the router's check on the routed database, then the ECO on it (`doc/backend.rst`), which the final stage reads |
 | `make signoff` | the whole flow to GDS and the views, a full `signoff run` into `build/signoff/full` (`SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv`), then the project's own checks and the views check |
 | `make views` | the hand-off views of the final database in `build/views` (section Hand-off) |
-| `make views-check` | the timing models against the block's own port timing on the final views |
+| `make views-check` | the hand-off functional SDC read as a top reads it (`scan_en` must be held), then the timing models against the block's own port timing on the final views |
 | `make scan-shift idle-power physical-checks` | the project's own checks on the final views (`doc/checks.rst`) |
 | `make sequencer-test` | the sequencer alone, with the enable cleared in the cycle in which a frame begins (review finding R18) |
 | `make gate-level-selftest physical-checks-selftest sequencer-test-selftest views-check-selftest` | each own check on bad inputs, and the sequencer test on mutated copies of the sequencer, which they must fail |
