@@ -202,3 +202,24 @@ Integration figures
 ``make integration-figures`` was run in the same clone on F14's build from
 05:12 to 05:33, beside S17 and CI, and ``doc/integration.rst`` takes its
 figures from it and from S16.
+
+Sign-off with the new bench (S17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/galley_me.toml --release -j 10 --out
+build/signoff/release`` in a clone of ``1b217f4`` whose ``build/flow``
+pointed at F14's build, from 04:40:07 to 05:54:11, beside the own checks,
+the integration figures and CI. ``signoff/pending`` was empty at that
+commit, and the record compared was S16's ``runs/signoff.csv``. Its bench
+carries the tests ``reset_access``, ``late_clear`` and ``restart``:
+
+::
+
+    PASS  coverage     3 of 3 items passed, 97 s        (1207 of 1207 lines, 514 of 514 branches)
+    PASS  bench        16 of 16 items passed, 97 s
+    PASS  mutants      2 of 2 items passed, 742 s       (26 of 30, 16 of 20 in control logic)
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS galley_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No release is made from it, because the two own checks above fail on the
+same views.

@@ -87,7 +87,9 @@ that the repairs do not touch.
 F14's sign-off ran the bench of `1b22dc1`, which lacks the three tests
 `reset_access`, `late_clear` and `restart` (`doc/testbench.rst`). A full
 sign-off run S17 (`signoff run --release`) ran at commit `1b217f4` on F14's
-views with the bench that carries them (`runs/f14_closing.rst`).
+views with the bench that carries them and gave `SIGNOFF PASS galley_me: 29
+passed`, with coverage at 100% of lines and branches and the record 22 of
+22 (`runs/f14_closing.rst`).
 
 Run F13 at `6d673b3` is the last run on which sign-off and every own check
 passed, and it carries the four defects that F14 repairs.
@@ -113,7 +115,7 @@ F12's final views: S12 (`--record`) and the release run S13 both ended
 SIGNOFF PASS, and every own check passed (`runs/f12_closing.rst`). Release
 1.1 adds the data inputs' hold margin at the tree and global route.
 
-Both releases carry the four defects that commit `9a319d6` and `1b22dc1`
+Both releases carry the four defects that commits `9a319d6` and `1b22dc1`
 repair: a register access caught by a core reset can be acknowledged with
 zero and lose its write, STATUS can miss a frame whose last result is
 queued as an enable clear lands, the recursion assertion can fire after a
