@@ -52,7 +52,7 @@ rest on the RAMs' typical-only views and are estimates.
 | scan shift through every chain | every chain | pass, 16 chains, 19,423 flops | pass, 16 chains, 19,422 flops | `make scan-shift` |
 | control outputs known after reset, four-state | every output | pass, all seven | pass, all seven | `make fourstate` |
 | cells at synthesis | about 50,000, ceiling 100,000 | 93,029 | 93,444 | `size` |
-| `make signoff` from a clean checkout | within 5 hours | 3 h 46 min 40 s in one invocation at one commit: GDS after 2 h 04 min, sign-off 68 min, own checks 31 min; ended with two own checks failed | met, 3 h 30 min 29 s in one invocation at one commit: GDS after 2 h 00 min, sign-off 59 min, own checks 28 min | `runs/f14_closing.rst`, `runs/f13_closing.rst` |
+| `make signoff` from a clean checkout | within 5 hours | met in time, 3 h 46 min 40 s in one invocation at one commit: GDS after 2 h 04 min, sign-off 68 min, own checks 31 min; ended with two own checks failed | met, 3 h 30 min 29 s in one invocation at one commit: GDS after 2 h 00 min, sign-off 59 min, own checks 28 min | `runs/f14_closing.rst`, `runs/f13_closing.rst` |
 
 Names in the last column without `make` are checks of the sign-off command.
 
@@ -93,6 +93,11 @@ passed`, with coverage at 100% of lines and branches and the record 22 of
 
 Run F13 at `6d673b3` is the last run on which sign-off and every own check
 passed, and it carries the four defects that F14 repairs.
+
+Commits after `1b22dc1` change the views check, the bench, documents and
+run records, and no input of the flow or of sign-off's layout checks. The
+views check with its session on the hand-off SDC and its self-test were run
+again at `1b217f4` on F14's views and passed.
 
 The integration notes (`doc/integration.rst`) take their figures from F14
 and S16, written by `scripts/integration_figures.py` on F14's build (the
