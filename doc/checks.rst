@@ -303,7 +303,7 @@ RC table against extraction
 The flow estimates wires from the platform's per-layer table
 (``setRC.tcl``, sourced through ``kit(rc_script)``) overlaid by
 ``tech/rc_table.tcl``, which ``scripts/rc_table.py`` generates from this
-check's fit on the final database of run F02 (``doc/backend.rst``, Wire RC).
+check's fit on the final database of run F14 (``doc/backend.rst``, Wire RC).
 The check reads the routed
 database, sets the table with ``kit_restrict`` as the stages do and reads it
 back from the estimator, so it judges the values that the stages use.
