@@ -178,23 +178,29 @@ set reach [expr {10 * $microns}]
 # of the mv interface, 52.6 ps of skew against the port clock bar of 37 ps
 # (run F10).
 set port_registers {}
-foreach {inputs outputs} {
-    {luma_a_valid luma_a_data[*]} {luma_a_ready}
-    {luma_b_valid luma_b_data[*]} {luma_b_ready}
-    {tvec_valid tvec_data[*]} {tvec_ready}
-    {mv_ready} {mv_valid mv_data[*]}
-    {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]} {cfg_ack cfg_rdata[*]}
+set port_interfaces {}
+foreach {interface inputs outputs} {
+    luma_a {luma_a_valid luma_a_data[*]} {luma_a_ready}
+    luma_b {luma_b_valid luma_b_data[*]} {luma_b_ready}
+    tvec {tvec_valid tvec_data[*]} {tvec_ready}
+    mv {mv_ready} {mv_valid mv_data[*]}
+    cfg {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]} {cfg_ack cfg_rdata[*]}
 } {
+    set pins {}
     foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
         foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_register_clock==1"] {
-            dict set port_registers [get_full_name $clock_pin] 1
+            dict set pins [get_full_name $clock_pin] 1
         }
     }
     foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
         if {[get_property $pin is_register_clock]} {
-            dict set port_registers [get_full_name $pin] 1
+            dict set pins [get_full_name $pin] 1
         }
     }
+    foreach name [dict keys $pins] {
+        dict set port_registers $name 1
+    }
+    dict set port_interfaces $interface [dict keys $pins]
 }
 
 # a port register far from its leaf moves to the leaf of the same branch
@@ -308,6 +314,257 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
 }
 puts "cts: $leaf buffers for the registers over $clock_slew_bar ps at slow on [dict size $far] clock leaves"
+
+# port registers of one interface
+# the data registers of an input or output interface hang behind the clock
+# gates that synthesis infers from their load enables, and the builder
+# balances those gated subtrees against the ungated leaves that clock the
+# interface's handshake registers only coarsely: on run F14's final views
+# luma_b's in_ready and marked were clocked at 458 ps at slow on an ungated
+# leaf and its out_data registers behind their gate at up to 509 ps, a
+# spread of 51 ps against the port clock bar of 37 (by the estimate here,
+# 46.5 ps on F14's stitched database). Each interface on core_clk is
+# therefore balanced here, at slow and by the placement estimate, in two
+# steps. A clock gate whose registers' median comes later than that of the
+# interface's earliest gated group by more than the tolerance takes its clock
+# from the buffer of its own delay chain that comes nearest to closing the
+# gap. Then, while the interface's spread is over the goal, the earliest
+# registers of one leaf get a buffer of their own, which is kept only if it
+# narrows the spread. On F14's stitched database this took luma_b from 46.5
+# to 18.4 ps and tvec from 26.4 to 7.9 ps, and left luma_a at 19.5 and mv at
+# 9.8 ps.
+set port_tolerance 8.0
+set port_goal 15.0
+set port_delay_cell BUFx4_ASAP7_75t_L
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# the clock gate that a register's clock passes last, or "" for none
+proc register_gate {pin} {
+    set block [ord::get_db_block]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    set net [[$inst findITerm [get_property [get_pins $pin] lib_pin_name]] getNet]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc interface_spread {pins} {
+    set values {}
+    foreach pin $pins {
+        lappend values [arrival $pin]
+    }
+    set values [lsort -real $values]
+    return [list [lindex $values 0] [median $values] [lindex $values end]]
+}
+
+proc remove_unloaded_buffers {net} {
+    # removes the buffers that drive nothing any more, upward from net
+    while {$net ne "NULL" && $net ne ""} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || [llength [$net getBTerms]] || $driver eq ""
+                || ![string match BUF* [[$driver getMaster] getName]]} {
+            return
+        }
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+set retapped 0
+set port_buffers 0
+set port_trials 0
+foreach interface [dict keys $port_interfaces] {
+    set pins [dict get $port_interfaces $interface]
+    # the register port's bar is 300 ps, and its tree is cfg_clk's own
+    if {$interface eq "cfg"} {
+        continue
+    }
+    lassign [interface_spread $pins] low middle high
+    set before [expr {$high - $low}]
+
+    # gated groups
+    set gated {}
+    foreach pin $pins {
+        set gate [register_gate $pin]
+        if {$gate ne ""} {
+            dict lappend gated [$gate getName] [arrival $pin]
+        }
+    }
+    if {[dict size $gated] > 1} {
+        set floor ""
+        dict for {gate values} $gated {
+            set mean [median $values]
+            if {$floor eq "" || $mean < $floor} {
+                set floor $mean
+            }
+        }
+        dict for {gate values} $gated {
+            set excess [expr {[median $values] - $floor}]
+            if {$excess <= $port_tolerance} {
+                continue
+            }
+            set inst [$block findInst $gate]
+            set clock_iterm [$inst findITerm CLK]
+            set own [$clock_iterm getNet]
+            set now [arrival $gate/CLK]
+            # the buffers of its own chain, upward
+            set best ""
+            set best_gap $excess
+            set net $own
+            while 1 {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
+                set upstream [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+                if {![llength $upstream]} {
+                    break
+                }
+                set gain [expr {$now - [get_property $upstream arrival_max_rise]}]
+                if {abs($excess - $gain) < $best_gap} {
+                    set best $net
+                    set best_gap [expr {abs($excess - $gain)}]
+                    set best_gain $gain
+                }
+            }
+            if {$best ne ""} {
+                $clock_iterm disconnect
+                $clock_iterm connect $best
+                remove_unloaded_buffers $own
+                puts [format "cts: %s gate %s %.1f ps after the earliest gated group, clock taken from %s, %.1f ps earlier" \
+                    $interface $gate $excess [$best getName] $best_gain]
+                incr retapped
+            }
+        }
+        estimate_parasitics -placement
+    }
+
+    # early registers. The earliest registers of one leaf get a buffer of
+    # their own, which adds 27 to 41 ps by the estimate; a buffer that does
+    # not narrow the interface's spread is taken out again, and its leaf is
+    # not tried again. The step ends once the spread is within the goal.
+    set refused {}
+    for {set round 1} {$round <= 8} {incr round} {
+        lassign [interface_spread $pins] low middle high
+        set spread [expr {$high - $low}]
+        if {$spread <= $port_goal} {
+            break
+        }
+        set first ""
+        foreach pin $pins {
+            set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+            if {![dict exists $refused $net] && ($first eq "" || [arrival $pin] < $first_arrival)} {
+                set first $pin
+                set first_arrival [arrival $pin]
+                set first_net $net
+            }
+        }
+        if {$first eq "" || $first_arrival > $middle - $port_tolerance} {
+            break
+        }
+        set group {}
+        set x 0
+        set y 0
+        foreach pin $pins {
+            if {[get_full_name [get_nets -of_objects [get_pins $pin]]] eq $first_net
+                    && [arrival $pin] < $first_arrival + $port_tolerance} {
+                lappend group $pin
+                lassign [centre [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]] px py
+                incr x $px
+                incr y $py
+            }
+        }
+        set count [llength $group]
+        set location [list [expr {double($x) / $count / $microns}] [expr {double($y) / $count / $microns}]]
+        insert_buffer -load_pins [get_pins $group] -buffer_cell $port_delay_cell -location $location \
+            -buffer_name clkbuf_port_$port_trials -net_name clknet_port_$port_trials
+        incr port_trials
+        # the command appends a number to the names, so the buffer is found
+        # as the driver of the registers' new clock net
+        set inst ""
+        set register [sta::sta_to_db_inst [get_cells -of_objects [get_pins $first]]]
+        foreach iterm [[[$register findITerm [get_property [get_pins $first] lib_pin_name]] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq "" || ![string match clkbuf_port_* [$inst getName]]} {
+            error "no port buffer ahead of $first"
+        }
+        detailed_placement -max_displacement {60 60}
+        estimate_parasitics -placement
+        lassign [interface_spread $pins] new_low new_middle new_high
+        set new_spread [expr {$new_high - $new_low}]
+        if {$new_spread < $spread - 1.0} {
+            incr port_buffers
+            puts [format "cts: %s %d registers at %.1f ps get %s, spread %.1f ps, %.1f before" \
+                $interface $count $first_arrival [$inst getName] $new_spread $spread]
+        } else {
+            set upstream [[$inst findITerm A] getNet]
+            set own [[$inst findITerm Y] getNet]
+            set loads {}
+            foreach iterm [$own getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    lappend loads $iterm
+                }
+            }
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $upstream
+            }
+            puts [format "cts: %s %d registers at %.1f ps, %s would leave a spread of %.1f ps against %.1f, taken out" \
+                $interface $count $first_arrival [$inst getName] $new_spread $spread]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $own
+            dict set refused $first_net 1
+            estimate_parasitics -placement
+        }
+    }
+    lassign [interface_spread $pins] low middle high
+    puts [format "cts: %s port registers %.1f to %.1f ps at slow, spread %.1f ps, %.1f before" \
+        $interface $low $high [expr {$high - $low}] $before]
+}
+puts "cts: $retapped clock gates of port registers take an earlier tap, $port_buffers clock buffers delay early port registers"
 set worst_clock_slew 0.0
 set worst_port_slew 0.0
 foreach pin [all_registers -clock_pins] {
