@@ -110,6 +110,11 @@ E12       ECO            +52.8    -      +10.0    -         -     nothing to rep
 F14       final views    +52.8    -      +10.0    -         0     44,201 (58%)
 S16       sign-off       +52.8    0      +10.0    -         0     -
 S17       sign-off       +52.8    0      +10.0    -         0     -
+P16       placement      +127.6   0      -        -         -     -
+C19       tree, repair   +104.0   0      +6.6     -         -     -
+R27       global route   +25.5    -      +19.2    -         -     -
+R28       detailed route +41.9    -      +7.4     -         0     -
+E13       ECO, stopped   -        -      -        -         -     routing failed
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -214,6 +219,12 @@ run with ``--release`` on the same views at ``1b217f4``, whose bench carries
 the three tests added for the repairs. R25's hold is global route's own
 view, with the inputs' margin; R26's and E12's timing is the ECO's
 extraction of the routed database, F14's the final stage's own.
+
+P16 to E13 are run F15, one ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of ``ea04186`` (port registers balanced in the tree, RC table
+fitted on F14), which stopped in the ECO stage after four routing attempts
+ended with DRT-1231, 5 h 08 min in, without final views (record F15). R28's
+timing is the ECO's extraction of the routed database.
 
 Record D04 measures, on F11's build, where hold falls between global
 route and sign-off: register paths keep their estimate within a few

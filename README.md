@@ -94,8 +94,22 @@ passed`, with coverage at 100% of lines and branches and the record 22 of
 Run F13 at `6d673b3` is the last run on which sign-off and every own check
 passed, and it carries the four defects that F14 repairs.
 
-Commits after `1b22dc1` change the views check, the bench, documents and
-run records, and no input of the flow or of sign-off's layout checks. The
+Run F15 (`runs/f15_closing.rst`), a `make signoff SIGNOFF_FLAGS=--record`
+from a clean clone of `ea04186`, takes the two flow changes made for these
+failures: the tree balances each interface's port registers
+(`doc/backend.rst`, section Clock tree, Port registers) and `tech/rc_table.tcl`
+is fitted on F14's extraction. It stopped after 5 h 08 min in the ECO stage,
+whose routing of two nets that the route check named stopped four times
+with DRT-1231, so F15 has no final views, no sign-off and no own checks, and
+whether the two checks now pass is not known. Its stage figures also show
+that the stage margin check cannot pass on it (placement, tree and global
+route less their margins read 37.6, 94.0 and 15.5 ps, more than 50 ps
+apart). F14 remains the last signed-off layout, and the figures above are
+its.
+
+Commits from `1b22dc1` to `764b5c2` change the views check, the bench,
+documents and run records, and no input of the flow or of sign-off's
+layout checks; `247f10a` and `ea04186` change the flow (F15). The
 views check with its session on the hand-off SDC and its self-test were run
 again at `1b217f4` on F14's views and passed.
 
@@ -193,8 +207,19 @@ Open:
   clock gate (`out_data`), and on F14 the gated subtree of `luma_b` came out
   50 ps later. F13's widest spread was 23.6 ps.
 - RC table on F14: the table's clock wire resistance was fitted on F02 and
-  reads 5.5% under F14's extracted clock wires, beyond the 5% bar. A new
-  fit changes a flow input, so it waits for the next run.
+  read 5.5% under F14's extracted clock wires, beyond the 5% bar. The table
+  is now fitted on F14 (`247f10a`) and the tree balances port registers
+  (`ea04186`); neither is judged yet, because run F15 stopped in the ECO's
+  routing without final views.
+- ECO routing: when the route check sends nets to the router, each attempt
+  on the routed database is a full router pass of about 45 minutes at 46.5
+  to 47.8 GB, and on F15 all four attempts stopped with DRT-1231 on pins of
+  untouched nets (`runs/f15_closing.rst`).
+- Stage margins on F15: placement less 90 ps read 37.6 ps, the tree less
+  10 read 94.0 and global route less 10 read 15.5, so the check cannot pass
+  on F15 whatever its sign-off reads. Global route's hold repair put a
+  111.6 ps delay cell on the launch of the worst path, spending slack down
+  to its 10 ps setup margin; the margins were derived on F06.
 - Routing again on the routed database: with one clock leaf cleared on
   F11's `route.odb`, the router kept 912 M1/M2 spacing markers between
   clock nets and `VSS` through two iterations and stopped with DRT-1231.
