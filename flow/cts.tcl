@@ -603,15 +603,15 @@ set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 
 # repair
 # the setup margin is what global route and extraction take from the tree's
-# estimate: run C07's database, timed with the RC table of run F02, read
-# 45.7 ps where its signed-off views read 6.1 ps; since D03 run F06's tree
-# read +88.6 ps and its routed database +80.3 ps extracted, 8.3 ps lower,
-# so the margin is 10 ps. The hold margin covers the router's detours on the short scan paths and
-# the 4 to 6 ps by which flat timing reads worse than the block alone. It
+# estimate. Runs F06 to F14 read 5.5 to 19.3 ps below the tree once routed,
+# and run F15's worst path without a delay cell of global route 24.1 ps
+# below, so the margin of 15 ps lies midway. The hold margin covers the
+# router's detours on the short scan paths and the 4 to 6 ps by which flat
+# timing reads worse than the block alone. It
 # equals the margin of the repair at global route, whose every delay cell
 # costs an incremental global route: with 10 ps here, 17,857 endpoints fell
 # under its 20 ps, and its hold repair had not finished after 75 minutes.
-set setup_margin 10
+set setup_margin 15
 set hold_margin 20
 estimate_parasitics -placement
 repair_design

@@ -52,12 +52,12 @@ detailed_placement -max_displacement {60 60}
 
 # setup repair
 # placement times with ideal clocks, so its margin is what the clock tree's
-# skew and the later stages take from the worst path. Run P05's placement
-# read 164.8 ps where its signed-off views read 6.1 ps (a margin of 160).
-# With fanout limited to 32 and repeaters on long wires (D03), run F06's
-# placement read +162.2 ps and its routed database +80.3 ps extracted, a
-# drop of 82 ps; the margin is that drop and 8 ps more.
-set setup_margin 90
+# skew and the later stages take from the worst path. From placement to
+# sign-off, runs F06 to F14 dropped 81.5 to 92.9 ps, where the tree's delay
+# cells sat on the worst paths, and run F15 dropped 47.7 ps to its worst path
+# without a delay cell of global route. The margin lies midway, so that
+# each of these runs falls within 23 ps of it.
+set setup_margin 70
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement -max_displacement {60 60}

@@ -64,9 +64,11 @@ timing route_global
 # wires get repeaters, and the slew margin is 25%, which the scan-enable leaf
 # of 23 loads (275 ps estimated, 359 ps extracted) needs.
 # With those changes run F06 read +73.2 ps after the repair and +80.3 ps
-# extracted, 7 ps higher, where F03 read 10 ps lower; the margin of 10 ps
-# lies between the two runs.
-set setup_margin 10
+# extracted. Since then sign-off has read 16.4 ps above this stage (F15) to
+# 5.0 ps below it (F13), so the estimate stands without a setup margin, and
+# the hold repair may not take the worst path below where the stage found
+# it.
+set setup_margin 0
 set hold_margin 20
 repair_design -slew_margin 25 -cap_margin 10 -max_wire_length 150
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -75,14 +77,36 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # in run F15 one delay cell of 111.6 ps on u_gradient_b.line_below[8] took
 # its path from +150.3 to +25.5 ps, while the worst path before the repair
 # read +66.4 ps, and sign-off read the same path worst at +41.9. The repair
-# may now spend only the stage's setup margin of the WNS that it starts
-# from: on F15's tree the same cell came out at 94.7 ps and the stage ended
-# at +44.4 ps.
+# may spend only the stage's setup margin of the WNS that it starts from: on
+# F15's tree, with 10 ps, the same cell came out at 94.7 ps and the stage
+# ended at +44.4 ps (run R29).
 set hold_setup_margin [expr {max($setup_margin, [worst slow max] - $setup_margin)}]
 puts [format "route: hold repair keeps %.1f ps of setup" $hold_setup_margin]
-unset_dont_use $kit(hold_cells)
+
+# smallest delay cell only
+# the repair takes one delay cell for the whole design, the one with the most
+# delay per area, which is HB4xp67: 45 to 53 ps at fast and 89 to 112 ps at
+# slow. The shortfalls here are a few picoseconds, and on run F15's final
+# views the eleven worst paths at slow, +41.9 to +79.1 ps, each carried one
+# such cell of this stage, of 107 to 118 ps; without them the worst path was
+# +79.9 ps. HB1xp67 gives 21 ps at fast for 40 ps at slow.
+set hold_cell [lsearch -inline $kit(hold_cells) HB1xp67*]
+if {$hold_cell eq ""} {
+    error "no HB1xp67 among the hold cells $kit(hold_cells)"
+}
+proc count_cells {master} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            incr count
+        }
+    }
+    return $count
+}
+set hold_cells_before [count_cells $hold_cell]
+unset_dont_use $hold_cell
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 30
-set_dont_use $kit(hold_cells)
+set_dont_use $hold_cell
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
@@ -98,15 +122,17 @@ timing route_repaired
 # routing) would leave the ECO a hold repair. Below the margin the repair
 # runs once more on the legal placement.
 if {[worst fast min] < $hold_margin} {
-    unset_dont_use $kit(hold_cells)
+    unset_dont_use $hold_cell
     repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 30
-    set_dont_use $kit(hold_cells)
+    set_dont_use $hold_cell
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/route_congestion_repair2.rpt
     estimate_parasitics -global_routing
     timing route_repaired_again
 }
+
+puts "route: [expr {[count_cells $hold_cell] - $hold_cells_before}] $hold_cell delay cells added"
 
 report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -format full_clock_expanded -digits 1 > $reports/route_global_setup.rpt
