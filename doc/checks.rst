@@ -368,9 +368,9 @@ The check reads the last setup line of each stage's log in
 ============= ============== ===================================== ========
 stage         log            line                                  margin
 ============= ============== ===================================== ========
-placement     ``place.log``  ``place: setup WNS``                  90
-clock tree    ``cts.log``    ``cts: setup WNS``                    10
-global route  ``route.log``  the last of                           10
+placement     ``place.log``  ``place: setup WNS``                  70
+clock tree    ``cts.log``    ``cts: setup WNS``                    15
+global route  ``route.log``  the last of                           0
                              ``route_global: setup WNS``,
                              ``route_repaired: setup WNS`` and
                              ``route_repaired_again: setup WNS``
