@@ -122,6 +122,7 @@ E15       ECO            +41.9    -      +7.4     -         -     nothing to rep
 F15       final views    +41.9    -      +7.4     -         0     44,228 (58%)
 S18       sign-off       +41.9    0      +7.4     -         0     -
 R29       global route   +44.4    -      +19.2    -         -     -
+R31       global route   +60.7    -      +20.0    -         -     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -239,7 +240,9 @@ ECO routing, with a copy of F15's build folder: it rebuilt nothing before
 the ECO and took 2 h 50 min. S18 gave SIGNOFF PASS, and every own check
 passed except the stage margins (record F15). R29 is ``flow/route.tcl``
 again on F15's tree with the hold repair that keeps the stage's starting
-WNS less its margin (commit ``0e649c8``), in a scratch folder.
+WNS less its margin (commit ``0e649c8``), in a scratch folder. R31 is the
+same with global route's hold repair on ``HB1xp67`` alone and no setup
+margin (commit ``b93a8d0``, record F16).
 
 Record D04 measures, on F11's build, where hold falls between global
 route and sign-off: register paths keep their estimate within a few
