@@ -123,6 +123,13 @@ F15       final views    +41.9    -      +7.4     -         0     44,228 (58%)
 S18       sign-off       +41.9    0      +7.4     -         0     -
 R29       global route   +44.4    -      +19.2    -         -     -
 R31       global route   +60.7    -      +20.0    -         -     -
+P17       placement      +127.6   0      -        -         -     -
+C20       tree, repair   +104.0   0      +6.6     -         -     -
+R32       global route   +60.7    -      +20.0    -         -     -
+R33       detailed route +78.7    -      +7.9     -         0     -
+E16       ECO            +78.7    -      +7.9     -         -     nothing to repair
+F16       final views    +76.6    -      +7.9     -         0     44,159 (58%)
+S19       sign-off       +76.1    0      +7.9     -         0     -
 ========= ============== ======== ====== ======== ======== ===== ================
 
 P01, and C01 to R02, are on the plan's estimated outline (62% starting
@@ -243,6 +250,13 @@ again on F15's tree with the hold repair that keeps the stage's starting
 WNS less its margin (commit ``0e649c8``), in a scratch folder. R31 is the
 same with global route's hold repair on ``HB1xp67`` alone and no setup
 margin (commit ``b93a8d0``, record F16).
+
+P17 to S19 are run F16, one ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone of ``b93a8d0`` in 4 h 37 min 59 s. Placement and the tree
+repeated F15's; the route check found no marker in both grids, so the ECO
+routed nothing. S19 gave SIGNOFF PASS, and every own check passed (record
+F16). R33's and E16's timing is the ECO's extraction of the routed
+database, F16's the final stage's own and S19's sign-off's.
 
 Record D04 measures, on F11's build, where hold falls between global
 route and sign-off: register paths keep their estimate within a few
