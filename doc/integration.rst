@@ -9,14 +9,11 @@ leaves on the east edge, the register port is on the north edge and the scan
 ports are on the south edge. Every output comes straight from a register, and
 every input is registered before any logic of depth.
 
-The figures in this document come from the final views of run F14 and from
-S16, the full sign-off run on them, which ended SIGNOFF PASS. F14 is one
-``make signoff`` from a clean clone of commit ``1b22dc1``, and its flow
-reached the final views without an ECO repair. Two of the project's own
-checks failed on these views. The port clock check fails on the clock
-spread at the ``luma_b`` port registers (section Port timing). The RC table
-check fails because the table's clock wire resistance, 17.7 ohm/um, lies
-more than 5% below the 18.7 ohm/um extracted from the clock routing. Power,
+The figures in this document come from the final views of run F16 and from
+S19, the full sign-off run on them, which ended SIGNOFF PASS. F16 is one
+``make signoff`` from a clean clone of commit ``b93a8d0``, and its flow
+reached the final views without an ECO repair. Every one of the project's
+own checks passed on these views. Power,
 the static drop and every other figure that rests on the RAMs'
 typical-only views are estimates.
 
@@ -60,7 +57,7 @@ die    352.620     221.940      78,260
 core   348.300     217.620      75,797
 ====== =========== ============ ===========
 
-The outline is that of S16's report. Coordinates are given from the
+The outline is that of S19's report. Coordinates are given from the
 lower-left corner of the die. The core is inset 2.16 um on every side, and
 this margin holds no cells. The sizing is derived in the Galley-ME floorplan
 document, section Outline.
@@ -75,7 +72,7 @@ An M6 pin is 0.069 to 0.070 um deep and 0.032 um wide, and an M7 pin
 0.128 um apart (two tracks), with ``valid`` and ``ready`` (or ``cfg_req`` and
 ``cfg_write``) first and the buses from bit 0 upwards. The scan pins are not
 in bit order, and ``final.def`` gives each of them. The sizes and spans below
-are read from the final database of F14.
+are read from the final database of F16.
 
 ========================= ================================================ ====== ====== =======================
 interface                 ports                                            edge   layer  span (um)
@@ -120,7 +117,7 @@ The top keeps its standard cells 2 um from the die edge and cuts its rows
 there with a tap at each row end, as the block does around its RAMs. A
 deeper halo in front of the pin spans costs load. The SDC allows 10 fF
 outside the block on every port, wire and receiving pin together. In the
-``final.spef`` of F14 the block's port wires, mostly M6, carry about
+``final.spef`` of F16 the block's port wires, mostly M6, carry about
 0.18 fF/um (the median over 297 of them), so 10 fF is some 56 um of such
 wire less the pin of the top's cell. The top places the driver or receiver
 of each port within that reach of its pin, judged by the SoC's extraction.
@@ -165,17 +162,17 @@ is taken midway between its early and late arrival.
 ========== ========== ========== ==========
 clock      SS (ps)    TT (ps)    FF (ps)
 ========== ========== ========== ==========
-core_clk   443.6      338.4      280.0
-cfg_clk    146.7      106.7      84.4
+core_clk   455.0      347.8      288.5
+cfg_clk    146.6      106.8      84.5
 ========== ========== ========== ==========
 
-The figures are S16's clock arrivals, the same in both modes.
+The figures are S19's clock arrivals, the same in both modes.
 
 The top's clock tree must treat each clock port of the block as a sink with
 this insertion delay. ``core_clk`` must reach the block's port earlier than
-the SoC registers that exchange data with the block, by 443.6 ps at the slow
-corner, 338.4 ps at the typical and 280.0 ps at the fast corner, and
-``cfg_clk`` by 146.7, 106.7 and 84.4 ps. The budgets then hold as the block
+the SoC registers that exchange data with the block, by 455.0 ps at the slow
+corner, 347.8 ps at the typical and 288.5 ps at the fast corner, and
+``cfg_clk`` by 146.6, 106.8 and 84.5 ps. The budgets then hold as the block
 was timed. The block's setup and hold uncertainty is the whole allowance for
 clock error at the boundary, so the error of this balance and the jitter must
 stay within the uncertainty of each clock (section Clocks and resets).
@@ -184,21 +181,18 @@ A top that clocks its registers in step with the block's port, without this
 credit, adds the block's insertion delay to each output path. The port clock
 check models such a top. It bounds the clock arrival at the latest launch
 register of each interface to the period less the output budget and the
-setup uncertainty. On F14 the latest ``mv`` launch register, the closest of
-all interfaces to its bar, sees the clock at 488.1 ps at the slow corner
+setup uncertainty. On F16 the latest ``mv`` launch register, the closest of
+all interfaces to its bar, sees the clock at 507.6 ps at the slow corner
 against 588 ps. Because the budgets count from one arrival, the check also
 bounds the spread of arrival over the port registers of each interface to
 the setup uncertainty.
 
-The check fails on F14. The capture registers of ``luma_b`` spread over
-50.9 ps at the slow corner against the 37 ps allowed.
-``u_luma_b_input.in_ready`` and ``marked`` are clocked from an ungated leaf
-at 458.0 ps, while the ``out_data`` registers sit behind their clock gate and
-see the clock as late as 508.8 ps. The other interfaces are within the bar,
-the nearest being ``tvec`` with 33.3 ps at the slow corner. Sign-off holds
-each port register to its distance from the mean arrival, and S16's
-``clocks`` check reads at most 30.0 ps at the slow corner
-(``u_luma_b_input.out_data[7]``) against the 62.5 ps allowed.
+The check passes on F16. The widest spread is that of the ``luma_b``
+capture registers, 483.4 to 518.1 ps at the slow corner, 34.7 ps against
+the 37 ps allowed, and the next is that of ``mv``, 23.4 ps. Sign-off holds
+each port register to its distance from the mean arrival, and S19's
+``clocks`` check reads at most 28.0 ps at the slow corner
+(``u_candidates.forward_block[20]``) against the 62.5 ps allowed.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -206,31 +200,31 @@ Port registers
 The table gives the clock arrival at the registers that capture from each
 interface's inputs and those that launch its outputs, as the late arrival
 with the SDC's derates. They therefore stand above the midway means of the
-reference table (477.5 ps against 443.6 ps over all ``core_clk`` registers at
+reference table (489.8 ps against 455.0 ps over all ``core_clk`` registers at
 the slow corner). The slow and fast figures are those of the port clock
-check on F14 (Galley-ME checks, section Clock arrival at the port registers).
+check on F16 (Galley-ME checks, section Clock arrival at the port registers).
 The typical figures come from a session of ``scripts/port_clocks.tcl`` at the
-typical corner on the ``final.odb`` and ``final.spef`` of F14, made for this
+typical corner on the ``final.odb`` and ``final.spef`` of F16, made for this
 document, because the check runs only the slow and fast corners.
 
 ========== ======== ========== ================ ================ ================
 interface  role     registers  SS (ps)          TT (ps)          FF (ps)
 ========== ======== ========== ================ ================ ================
-luma A     capture  165        457.4 to 474.4   346.8 to 361.0   285.2 to 297.6
-luma A     launch   1          462.7            351.4            289.5
-luma B     capture  165        457.9 to 508.8   347.3 to 388.8   285.7 to 321.7
-luma B     launch   1          458.0            347.4            285.9
-tvec       capture  125        457.5 to 490.8   346.9 to 371.5   285.3 to 306.1
-tvec       launch   1          457.6            347.0            285.4
-mv         capture  65         476.5 to 488.2   362.4 to 374.4   299.0 to 311.5
-mv         launch   60         477.0 to 488.1   362.4 to 374.4   299.0 to 311.5
-cfg        capture  48         151.1 to 165.9   110.6 to 119.9   87.9 to 94.4
-cfg        launch   33         150.7 to 152.7   110.3 to 112.2   87.6 to 89.5
+luma A     capture  165        483.0 to 498.7   366.9 to 381.9   302.4 to 316.2
+luma A     launch   1          483.2            367.1            302.6
+luma B     capture  165        483.4 to 518.1   367.3 to 397.8   302.8 to 330.5
+luma B     launch   1          486.7            370.0            305.1
+tvec       capture  125        476.2 to 488.1   359.0 to 375.0   294.9 to 311.9
+tvec       launch   1          483.4            367.3            302.8
+mv         capture  65         484.2 to 507.6   366.8 to 390.0   301.7 to 324.9
+mv         launch   60         493.1 to 507.6   377.0 to 390.0   312.5 to 324.9
+cfg        capture  48         150.9 to 165.0   110.4 to 119.2   87.8 to 93.9
+cfg        launch   33         150.6 to 152.6   110.2 to 112.0   87.5 to 89.3
 ========== ======== ========== ================ ================ ================
 
-Over all registers the late arrival of ``core_clk`` on F14 spans 429.9 to
-555.4 ps at the slow corner, 329.7 to 433.8 ps at the typical and 272.9 to
-365.0 ps at the fast one. That spread is timed inside the block and needs
+Over all registers the late arrival of ``core_clk`` on F16 spans 435.5 to
+555.0 ps at the slow corner, 333.9 to 428.5 ps at the typical and 276.1 to
+357.5 ps at the fast one. That spread is timed inside the block and needs
 nothing from the SoC.
 
 Slack at the ports
@@ -239,10 +233,11 @@ Slack at the ports
 The worst slack in the functional mode on the paths from each interface's
 inputs and to its outputs is the block's margin beyond the budget. The SoC
 must keep within the budgets and cannot spend these margins. The figures
-come from sessions on the final views of F14 that time the block as
-sign-off does, and S16's worst hold path at an output (``cfg``, 57.6 ps)
-reads the same there. S16's worst hold path is inside the block (+10.0 ps
-at the fast corner), so its report names no input. ``mv_ready`` drives the
+come from sessions on the final views of F16 that time the block as
+sign-off does, and S19's worst setup path (``mv``, 76.1 ps) and worst hold
+path at an output (``cfg``, 58.0 ps) read the same there. S19's worst hold
+path is inside the block (+7.9 ps at the fast corner), so its report names
+no input. ``mv_ready`` drives the
 load enables of the output register one gate deep and has the least setup
 margin.
 
@@ -250,11 +245,11 @@ margin.
 interface    input setup,    input hold,     output setup,   output hold,
              SS (ps)         FF (ps)         SS (ps)         FF (ps)
 ============ =============== =============== =============== ===============
-luma A       177.5           35.2            381.2           143.0
-luma B       143.9           38.2            399.4           138.7
-tvec         146.5           29.0            333.2           140.1
-mv           88.3            44.8            339.5           79.9
-cfg          4,956.6         37.5            4,946.0         57.6
+luma A       165.6           20.3            372.2           142.3
+luma B       124.8           18.5            356.4           155.7
+tvec         147.6           29.4            351.8           128.5
+mv           76.1            38.5            331.8           79.8
+cfg          4,934.4         37.9            4,929.8         58.0
 ============ =============== =============== =============== ===============
 
 Clocks and resets
@@ -351,7 +346,7 @@ M8     horizontal 2.0        1.6          7.2        mesh over the core
 M9     vertical   2.0        1.6          7.2        mesh over the core, supply pins
 ====== ========== ========== ============ ========== =============================
 
-On F14 the 48 ``VDD`` straps on M9 are centred at x = 7.36 + 7.2k um
+On F16 the 48 ``VDD`` straps on M9 are centred at x = 7.36 + 7.2k um
 (k = 0 to 47) and run from y = 2.151 to 219.789 um. The 49 ``VSS`` straps
 are centred at x = 3.76 + 7.2k um (k = 0 to 48) and run from y = 2.151 to
 220.760 um.
@@ -378,14 +373,14 @@ VSS    x = 50 + 50i (i = 0 to 6),            28      56
 
 The feed points are listed in ``signoff/galley_me_power.toml``. Their x
 positions were taken from the straps at 1.6 um wide, before the grid drew
-them at 2.0 um, and lie 0.2 um from the strap centres of F14, still on the
+them at 2.0 um, and lie 0.2 um from the strap centres of F16, still on the
 straps.
 
 Static drop
 ~~~~~~~~~~~
 
-S16 solved the static drop with ideal supplies at the feed points and its
-full-load power, 159.47 mW at the typical corner and 0.7 V. That power
+S19 solved the static drop with ideal supplies at the feed points and its
+full-load power, 159.48 mW at the typical corner and 0.7 V. That power
 counts 4 mW for each ``fakeram7_64x256`` and 1 mW for each
 ``fakeram7_256x32`` on top of their Liberty figures, as the specification
 does. The figures are estimates.
@@ -393,9 +388,9 @@ does. The figures are estimates.
 ====== ================ ============================================= =============
 rail   worst drop       at                                            average drop
 ====== ================ ============================================= =============
-VDD    12.1 mV, 1.730%  ``u_vector_store.u_vec_fwd_above.u_ram`` at   5.37 mV
+VDD    12.1 mV, 1.729%  ``u_vector_store.u_vec_fwd_above.u_ram`` at   5.36 mV
                         (271.406, 198.912)
-VSS    16.7 mV, 2.386%  ``u_cluster_2.g_banks.u_bank_b6.u_ram`` at     5.25 mV
+VSS    16.7 mV, 2.388%  ``u_cluster_2.g_banks.u_bank_b6.u_ram`` at     5.26 mV
                         (18.785, 40.968)
 ====== ================ ============================================= =============
 
@@ -403,9 +398,9 @@ The specification's limit of 3% per rail applies to the block alone, from
 the bumps to its cells, and the drop of the SoC's grid up to the bumps adds
 to it. Where the SoC holds the sum at this block to the same 3%, its share at
 the bumps over the block is 1.27% on ``VDD`` (8.9 mV) and 0.61% on ``VSS``
-(4.3 mV) by the drop of S16. A larger share for the SoC needs a lower limit
+(4.3 mV) by the drop of S19. A larger share for the SoC needs a lower limit
 for the block and a new sign-off of its grid. At full load the block draws
-about 228 mA, about 8.1 mA a bump (S16, estimate).
+about 228 mA, about 8.1 mA a bump (S19, estimate).
 
 Programming, enable and idle
 ----------------------------
@@ -443,10 +438,10 @@ go low, and the nine unit clock gates close three ``core_clk`` edges later.
 
 In the converter's film-cadence and game modes estimation is bypassed but
 both clocks keep running, and the block is left idle in this way. Its
-standard cells then take 2.367 mW, 6.10% of their full-load figure of
-38.778 mW, against the specification's limit of 15%, and the RAMs a further
-2.836 mW (F14 at the typical corner, estimates). The leakage of the standard
-cells at the slow corner is about nine times that at the typical one (F14),
+standard cells then take 2.354 mW, 6.07% of their full-load figure of
+38.795 mW, against the specification's limit of 15%, and the RAMs a further
+2.836 mW (F16 at the typical corner, estimates). The leakage of the standard
+cells at the slow corner is about nine times that at the typical one (F16),
 so idle stands higher against full load there.
 
 To leave idle the SoC sets the enable again. The block aligns and begins at
@@ -477,12 +472,12 @@ chains   clock      flip-flops   ports                    ``scan_out``
 ======== ========== ============ ======================== ===============
 
 ``SDFH`` has only an inverting output, so a bit shifted through a chain of
-odd length leaves it inverted. On F14 the chains hold 19,423 flip-flops.
+odd length leaves it inverted. On F16 the chains hold 19,423 flip-flops.
 No chain crosses between the clocks, so no lockup latch is needed, and a
 load takes 1,290 shift cycles, 12.9 us at 100 MHz.
 
-S16 met setup in the shift mode by 459.0 ps at the slow corner and hold by
-10.0 ps at the fast one. In the functional mode ``scan_en`` must be held
+S19 met setup in the shift mode by 448.2 ps at the slow corner and hold by
+7.9 ps at the fast one. In the functional mode ``scan_en`` must be held
 at 0.
 
 Scan enable
@@ -490,30 +485,30 @@ Scan enable
 
 Sign-off holds ``scan_en`` constant in both modes, at 0 in the functional
 mode and at 1 in the shift mode, so a change of ``scan_en`` is timed in
-neither. On F14 the port drives two buffers. A ``BUFx16f`` is the root of
+neither. On F16 the port drives two buffers. A ``BUFx16f`` is the root of
 the flip-flops' buffer tree (Galley-ME back-end document, section Scan
 chains), which has ``BUFx16f`` at its upper levels and 512 ``BUFx12f`` at
 the fifth level from the port. Below these, up to four further levels of
 buffers (``BUFx2`` to ``BUFx16f``) lead to the flip-flops, and the deepest
 flip-flop is nine buffers from the port. The 129 clock gates hang on a
 separate branch that starts at a ``BUFx12f`` at the port. A session made for
-this document on the ``final.odb`` and ``final.spef`` of F14, without
+this document on the ``final.odb`` and ``final.spef`` of F16, without
 derates, gave these arrivals after a change at the port.
 
 =========== ================================= =================================
 corner      flip-flops, earliest to latest    clock gates, earliest to latest
             (ps)                              (ps)
 =========== ================================= =================================
-SS          273.1 to 466.5                    145.5 to 401.3
-TT          209.0 to 362.8                    107.6 to 321.9
-FF          174.2 to 304.7                    85.8 to 273.2
+SS          250.8 to 478.4                    162.3 to 465.3
+TT          187.6 to 372.2                    111.3 to 377.5
+FF          152.9 to 311.0                    82.2 to 321.7
 =========== ================================= =================================
 
-A change at a clock edge would reach the nearest flip-flops 174.2 ps later at
+A change at a clock edge would reach the nearest flip-flops 152.9 ps later at
 the fast corner, ahead of the clock at their registers. The test controller
 must therefore change ``scan_en`` about mid-period, away from the rising
 edges of both clocks. At 100 MHz the 5 ns to the next edge covers the
-0.47 ns at the slow corner. Capture is not simulated and no test patterns
+0.48 ns at the slow corner. Capture is not simulated and no test patterns
 are generated (Galley-ME checks, section Scan shift).
 
 Power and what the block assumes
@@ -526,23 +521,23 @@ views.
 ================================== ============ ====================================
 figure                             value        from
 ================================== ============ ====================================
-full load, whole block             159.47 mW    S16 ``power``
-full load, standard cells          38.32 mW     S16 ``power`` (sequential 13.59,
-                                                combinational 14.22, clock 10.51)
-full load, RAMs                    121.15 mW    S16 ``power``, 70 mW of it the
+full load, whole block             159.48 mW    S19 ``power``
+full load, standard cells          38.31 mW     S19 ``power`` (sequential 13.56,
+                                                combinational 14.19, clock 10.57)
+full load, RAMs                    121.17 mW    S19 ``power``, 70 mW of it the
                                                 specification's allowance
-leakage                            2.97 mW      S16 ``power``
-full load, standard cells          38.778 mW    idle power check on F14, workload
+leakage                            2.97 mW      S19 ``power``
+full load, standard cells          38.795 mW    idle power check on F16, workload
                                                 window
-idle, standard cells               2.367 mW     idle power check on F14
-idle, RAMs                         2.836 mW     idle power check on F14, Liberty only
+idle, standard cells               2.354 mW     idle power check on F16
+idle, RAMs                         2.836 mW     idle power check on F16, Liberty only
 ================================== ============ ====================================
 
 Sign-off's power covers the whole workload run, while the idle power check
 takes the window from its first to its last result, so their standard-cell
 figures differ slightly.
 
-S16 checked the block on these conditions at its boundary.
+S19 checked the block on these conditions at its boundary.
 
 ============================ ==================================================
 item                         assumption
@@ -550,12 +545,12 @@ item                         assumption
 input drive                  ``BUFx4_ASAP7_75t_L`` at every input, the clock and
                              reset ports included
 load outside the block       10 fF on every port
-wire inside the block        up to 17.8 fF on an input net before its first cell
-                             (``scan_en``, F14), which the SoC's driver also
+wire inside the block        up to 17.5 fF on an input net before its first cell
+                             (``scan_en``, F16), which the SoC's driver also
                              sees
-clock at the clock ports     the slew of that driver into the port net, on F14
-                             at ``core_clk`` 78.7, 52.0 and 37.6 ps and at
-                             ``cfg_clk`` 64.1, 43.3 and 32.3 ps at the slow,
+clock at the clock ports     the slew of that driver into the port net, on F16
+                             at ``core_clk`` 76.8, 50.9 and 36.8 ps and at
+                             ``cfg_clk`` 64.6, 43.6 and 32.6 ps at the slow,
                              typical and fast corners
 clock insertion credit       the mean arrival per corner (section Port timing)
 clock error at the boundary  within the setup and hold uncertainty of each
@@ -571,5 +566,5 @@ resets                       held for at least three cycles of their running
 
 The slews at the clock ports come from the same session as the scan enable
 arrivals. A slower edge at a clock port adds to the insertion delay and to
-the slew at the registers' clock pins, which S16 read at 49.5 ps against the
+the slew at the registers' clock pins, which S19 read at 47.9 ps against the
 limit of 60 ps at the typical corner.
