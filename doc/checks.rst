@@ -7,12 +7,13 @@ unknown. The checks described here cover what the two-state runs cannot
 show. Each is a script under ``scripts/``, is run from the project's root,
 ends with one verdict line and exits with status 0 only on a pass.
 
-Four-state reset check
-----------------------
+Four-state check
+----------------
 
 The check simulates ``galley_me`` with Icarus Verilog, in which every register
-and every macro word starts at X, and shows that the control outputs are
-known once the resets have acted (interface document, section Resets). It
+and every macro word starts at X. It shows that the control outputs are known
+once the resets have acted (interface document, section Resets), and that a
+frame streamed through the datapath gives known and correct results. It
 covers finding R3 of the design review. The root clock gates are closed in
 idle, and ``clock_gate`` ORs the synchronised core reset into the gate enable
 so that the reset reaches the gated units.
@@ -21,30 +22,61 @@ so that the reset reaches the gated units.
 
    scripts/fourstate.sh
 
-The script builds ``tests/fourstate/fourstate_tb.sv`` with ``iverilog -g2012``
-from ``rtl/files.f``, the macro models in ``rtl/models/`` and a model of
+The script builds two testbenches with ``iverilog -g2012`` from the same
+sources: ``rtl/files.f``, the macro models in ``rtl/models/`` and a model of
 ``ICGx1_ASAP7_75t_L`` that belongs to the check
-(``tests/fourstate/icg_model.v``), and runs it with ``vvp`` under a limit of
-30 s. The build and the logs (``compile.log``, ``run.log``) are placed in
-``build/fourstate/``. Icarus Verilog 13 or later is needed. A run takes about
-1 s for 6.7 us of simulated time.
+(``tests/fourstate/icg_model.v``). The reset testbench
+(``tests/fourstate/fourstate_tb.sv``) drives the ports itself. The frame
+testbench (``tests/fourstate/frame_tb.sv``) uses the stream, result and
+register port models of the two-state testbench (``luma_source``,
+``tvec_source``, ``result_sink`` and ``cfg_master`` in ``tb/``), so that an
+unknown value that stays inside the datapath, such as one from a net that
+nothing drives, is carried to ``mv_data``. Both watch the outputs with
+``tests/fourstate/output_watch.sv``. Each testbench is run with ``vvp``
+under a time limit. The build and the logs of each (``bench.vvp``,
+``compile.log``, ``run.log``) are placed in ``build/fourstate/reset/`` and
+``build/fourstate/frame/``. Icarus Verilog 13 or later is needed.
+
+=========== ============== ========== ============== ==========
+testbench   simulated time build      run            time limit
+=========== ============== ========== ============== ==========
+reset       6.73 us        0.1 s      0.3 to 0.5 s   30 s
+frame       5.83 us        0.1 s      3.7 to 8.4 s   20 s
+=========== ============== ========== ============== ==========
+
+The run times varied by a factor of two between repeated runs on the same
+machine. The whole check took 4.7 to 7.5 s in ten runs.
 
 Clock gate model
    A latch is transparent while ``CLK`` is low and passes ``ENA | SE``, and
    ``GCLK`` is ``CLK`` AND the latch.
 
-Stimulus
+Clocks and resets
    ``core_clk`` runs at 800 MHz and ``cfg_clk`` at 100 MHz, with every edge of
    ``cfg_clk`` 175 ps after a rising edge of ``core_clk``. Both resets are low
    from time zero and are released together, between edges, after six cycles
-   of ``cfg_clk``. Every input is held at a known value, with the three
-   streams idle, ``mv_ready`` high and ``scan_en`` low. The block then stays
-   idle for 300 cycles of ``cfg_clk``. The bench writes CONTROL = 1, waits 10
-   cycles, reads STATUS, writes CONTROL = 0 and reads CONTROL, and the block
-   stays idle for another 300 cycles.
+   of ``cfg_clk``. ``scan_en`` and ``scan_in`` are held low.
 
-The outputs are watched from 100 ps after the third rising edge of their own
-clock, counted from time zero, to the end of the run.
+Reset testbench
+   Every input is held at a known value, with the three streams idle and
+   ``mv_ready`` high. The block then stays idle for 300 cycles of
+   ``cfg_clk``. The bench writes CONTROL = 1, waits 10 cycles, reads STATUS,
+   writes CONTROL = 0 and reads CONTROL, and the block stays idle for another
+   300 cycles.
+
+Frame testbench
+   The testbench plays case ``edges`` (Galley-ME verification, section Runs),
+   one frame of 17 by 3 blocks with 3,150 beats on each luma input, 27
+   temporal-vector beats and 51 results. The stream models start four cycles
+   of ``cfg_clk`` after the resets are released and follow the stall settings
+   of the case. ``edges`` has none, so every source offers a beat in every
+   cycle and ``mv_ready`` stays high. The register master writes FRAME_SIZE,
+   PENALTY and UPDATE0 to UPDATE3 from the case, reads FRAME_SIZE back and
+   writes CONTROL = 1. It reads STATUS 200 cycles of ``core_clk`` after the
+   last result.
+
+In both testbenches the outputs are watched from 100 ps after the third
+rising edge of their own clock, counted from time zero, to the end of the run.
 
 ================== ========== =====================
 output             clock      watched from
@@ -58,7 +90,7 @@ output             clock      watched from
 ``cfg_rdata``      cfg_clk    23.400 ns
 ================== ========== =====================
 
-The run fails on any of these conditions.
+The reset testbench fails on any of these conditions.
 
 ================ ====================================================================
 check            fails when
@@ -72,23 +104,48 @@ register port    an access is not acknowledged within 50 cycles of ``cfg_clk``, 
                  with the enable set, or CONTROL reads other than 0 after the clear
 ================ ====================================================================
 
+The frame testbench fails on any of these conditions.
+
+================ ====================================================================
+check            fails when
+================ ====================================================================
+outputs          a bit of a watched output changes to X or Z
+result data      ``mv_data`` has an X or Z bit in a cycle in which ``mv_valid`` is high
+results          a result beat differs from ``edges.expect.hex`` (compared with
+                 ``!==``), a beat arrives beyond the frame, the frame mark is missing
+                 from the first beat or set on a later one, or fewer than 51 beats
+                 arrive
+beats taken      an input takes other than the 3,150 or 27 beats of the frame
+STATUS           STATUS reads other than 0x00010002 (one frame done, aligning)
+register port    FRAME_SIZE reads back other than written, or ``cfg_ack`` and
+                 ``cfg_rdata`` break the handshake of the interface document as
+                 ``cfg_master`` checks it
+watchdog         2,000 cycles of ``core_clk`` pass without a result beat or a finished
+                 register access, and the run is then ended
+================ ====================================================================
+
+In passing runs of ``edges`` and ``stalls`` no such gap reaches 700 cycles.
+
 A change of an output into an unknown value is reported even when it lasts
 no time at all, because every output comes straight from a register. The
 gated clocks are read from ``dut.gated_clk``, and a rise to X is not counted
 as an edge.
 
-A pass ends with ``FOURSTATE PASS``. A failure lists the ``ERROR`` lines and
-each span in which an output was unknown (``unknown: NAME from T ns to ...``),
-and ends with ``FOURSTATE FAIL``. The check also fails when a tool is missing
-or too old, when a file is missing, on a compile error or any compiler message
-other than the notice described below, on a time-out, when the run ends
-before its ``END`` line, and on any line of the run's output that the script
-does not recognise.
+A pass ends with ``FOURSTATE PASS``, which names the case, its beats and the
+result beats compared. A failure lists the ``ERROR`` lines of both
+testbenches and each span in which an output was unknown
+(``unknown: reset bench NAME from T ns to ...``), and ends with ``FOURSTATE
+FAIL`` and a count of each finding. The check also fails when a tool is
+missing or too old, when a file is missing, on a compile error or any
+compiler message other than the notice described below, on a time-out, when a
+run ends before its ``END`` line, and on any line of a run's output that the
+script does not recognise.
 
 Replacement files
-   Arguments of the form ``RTL_FILE=REPLACEMENT`` build the check with another
-   file in place of one of ``rtl/files.f``. They are used to see the check
-   fail on a changed design, for example:
+   Arguments of the form ``RTL_FILE=REPLACEMENT`` build both testbenches with
+   another file in place of one of ``rtl/files.f``. They are used to see the
+   check fail on a changed design. ``--build DIR`` places the build and logs
+   in another folder. For example:
 
    .. code-block:: text
 
@@ -103,24 +160,30 @@ a value in the design, and the script prints a note for each.
 ================================ ===================================================
 line                             construct and handling
 ================================ ===================================================
-``candidate_generator.sv:273``   ``$past`` in the recursion-bound assertions, which
+``candidate_generator.sv:277``   ``$past`` in the recursion-bound assertions, which
                                  Icarus 13 lacks. The block, the ``always`` between
-                                 the ``TICKCOUNT`` lint markers up to line 290, is
-                                 cut from a copy in ``build/fourstate/rtl/``. The
-                                 cut is refused when the block holds an
+                                 the ``TICKCOUNT`` lint markers at lines 275 to 296,
+                                 is cut from a copy in ``build/fourstate/rtl/``.
+                                 The cut is refused when the block holds an
                                  assignment.
 ``window_writer.sv:127``         concurrent assertion, left out by
                                  ``-gsupported-assertions``
 ``bank_cluster.sv:302``          concurrent assertion, left out
 ``bank_cluster.sv:304``          concurrent assertion, left out
 part selects in ``always_comb``  Icarus makes the process sensitive to the whole
-                                 vector, which only costs run time (216 notices,
-                                 counted and not shown)
+                                 vector, which only costs run time (408 notices in
+                                 each build, counted and not shown)
 ================================ ===================================================
 
 History registers in place of ``$past`` (12 stages of ``frame_running``,
 ``last_forward`` and ``last_backward``, 11 of the two loads) would keep the
 recursion-bound assertions in this check without changing the design.
+
+Two lines of the testbench models are written so that both simulators read
+them alike. ``luma_source`` truncates the picture value with a size cast,
+because Icarus rejects a part select of a function call. ``cfg_master`` tests
+``cfg_ack`` and ``cfg_rdata`` for unknown bits one at a time, because Icarus
+13 can find their concatenation unknown while both are known.
 
 Results
 ~~~~~~~
@@ -128,12 +191,34 @@ Results
 ====================== ==============================================================
 replaced file          result
 ====================== ==============================================================
-none                   ``FOURSTATE PASS``, 335 gated clock edges
+none                   ``FOURSTATE PASS``, 335 gated clock edges in the reset
+                       testbench, 51 of 51 result beats known and as expected on
+                       ``edges``
+``bank_cluster.sv``    ``assign in_first = write_a_first;`` removed, so ``in_first``
+                       is not driven. The reset testbench passes. ``FOURSTATE FAIL``
+                       with ``mv_data`` unknown in the first 46 result beats, each a
+                       mismatch, and no result after the 46th of 51 (watchdog)
 ``clock_gate.sv``      reset not ORed into the enable (``open = enable``).
                        ``FOURSTATE FAIL`` on the gates in reset, no output unknown
 ``stream_output.sv``   ``count`` left out of the reset. ``FOURSTATE FAIL`` with
                        ``mv_valid`` unknown from 58.125 ns to the end
 ====================== ==============================================================
+
+The rows for ``clock_gate.sv`` and ``stream_output.sv`` were taken with the
+reset testbench alone, before the frame testbench was added, and have not been
+repeated.
+
+``make fourstate-selftest`` (``tests/fourstate/selftest.sh``) writes the copy
+of ``rtl/bank_cluster.sv`` in which ``in_first`` is not driven under
+``build/fourstate/selftest/`` and runs the check on it. It passes only when the
+check fails with ``mv_data`` unknown or a result mismatch. It fails when sed
+does not remove exactly that line, and when the check fails for another
+reason, such as a compile error. It took 4.8 to 7.9 s in five runs and gives:
+
+.. code-block:: text
+
+   undriven_in_first: FOURSTATE FAIL: mv_data unknown in 46 cycles with mv_valid high, 46 result mismatches, 46 of 51 results, 1 errors in the frame bench (case edges)
+   FOURSTATE SELFTEST PASS: the check fails with in_first of bank_cluster undriven
 
 Limits
 ~~~~~~
@@ -153,11 +238,12 @@ is not ORed into the enable. The outputs alone therefore cannot show finding
 R3, and the clean gated edges during the core reset are checked for this
 reason.
 
-The run covers the power-up reset with the block idle and the register port
-in use. Stream traffic and a reset of one domain alone are covered by the
-two-state runs ``core_reset`` and ``cfg_reset`` (Galley-ME verification,
-section Runs), and the edges of ``cfg_clk`` keep one phase against
-``core_clk``.
+The reset testbench covers the power-up reset with the block idle and the
+register port in use. The frame testbench adds one frame of stream traffic
+without stalls or back-pressure. A reset of one domain alone, in traffic or
+not, is covered by the two-state runs ``core_reset`` and ``cfg_reset``
+(Galley-ME verification, section Runs). In both testbenches the edges of
+``cfg_clk`` keep one phase against ``core_clk``.
 
 Physical checks
 ---------------

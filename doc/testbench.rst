@@ -21,6 +21,10 @@ file                    function
 ``tb/cfg_master.sv``    four-phase register master and its port checks
 ======================= ==================================================
 
+The four models are also used by the frame testbench of the four-state check
+(Galley-ME checks, section Four-state check), so they are written for Icarus
+Verilog 13 as well as for Verilator.
+
 Building and running
 --------------------
 

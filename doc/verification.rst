@@ -278,3 +278,34 @@ Condition ``idle_hold != 0`` inverted (``sequencer``)
    second of them the merge sequence is idle and no command is on the bus, so a
    waiting entry is issued as a read, which clears the flag. The next frame
    therefore starts with an empty queue, as it does without the mutant.
+
+Undriven nets
+-------------
+
+Verilator reads a net that nothing drives as 0, and the flow's synthesis
+script ties every such net to 0 (``setundef -zero``), so a lost driver can
+pass every two-state run. The frame testbench of the four-state check
+(Galley-ME checks, section Four-state check) runs the datapath with the net
+at X, which carries the fault to ``mv_data``.
+
+``in_first`` of frame A not driven (``bank_cluster``, every cluster)
+   Without the assignment from ``write_a_first``, the first strip of a row is
+   merged in frame A's banks as any other strip. Its write of the word of
+   group -5 then takes the upper half of the word read before it into the
+   lower half, in place of zero. From the second block row on, the word read
+   is the previous row's word of group ``W+3``, whose upper half is zero, so
+   the write is unchanged. In the first row of a frame it is whatever slot 11
+   kept from an earlier frame. No read that reaches a port uses that half. A
+   candidate reads at most four groups left of its block, since ``dx >= -32``,
+   the reference rows lie in the words of groups 0 to ``W-1``, and the merge
+   read of strip -3 keeps only the upper half. The fault therefore shows at
+   no port in two-state simulation, nor in a netlist that ties the net to 0.
+   A Verilator probe with the line removed printed every port in every cycle
+   of the twelve runs and found no difference. In the
+   ``enable,late_clear,restart`` run it changed 6,991 of 332,063 bank writes,
+   each in the lower half of slot 0 of a frame A bank. In four-state
+   simulation the flag is X, so every merge of frame A writes unknown bits
+   into the lower half. The four-state check then fails on ``edges`` with
+   ``mv_data`` unknown in each of the first 46 results, and the last five of
+   its 51 results never arrive (``make fourstate-selftest``).
+   No gate-level simulation was run with this fault.

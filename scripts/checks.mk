@@ -2,7 +2,7 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci cases model-test bench mutants fourstate sequencer-test sequencer-test-selftest
+.PHONY: ci cases model-test bench mutants fourstate fourstate-selftest sequencer-test sequencer-test-selftest
 
 # regenerate the bench cases from the model
 cases:
@@ -18,6 +18,10 @@ bench:
 
 fourstate:
 	scripts/fourstate.sh
+
+# the same check with in_first of bank_cluster undriven, which it must fail
+fourstate-selftest:
+	tests/fourstate/selftest.sh
 
 # the sequencer alone, with the enable cleared at the start of a frame
 sequencer-test:
@@ -37,6 +41,6 @@ CI_BENCH_JOBS ?= 6
 
 ci:
 	@scripts/run_parts.sh build/ci \
-	    tests '$(MAKE) --no-print-directory -k model-test fourstate sequencer-test' \
+	    tests '$(MAKE) --no-print-directory -k model-test fourstate fourstate-selftest sequencer-test' \
 	    bench '$(MAKE) --no-print-directory bench SIGNOFF_JOBS=$(CI_BENCH_JOBS)' \
 	    flow '$(MAKE) --no-print-directory place && $(MAKE) --no-print-directory -j 2 --output-sync=target check early'

@@ -87,7 +87,9 @@ module cfg_master (
         errors++;
         $display("ERROR: cfg_ack fell while the request was still high");
       end
-      if ($isunknown({ack, rdata})) begin
+      // Icarus 13 can find {ack, rdata} unknown while both are known, so each
+      // is tested on its own.
+      if ($isunknown(ack) || $isunknown(rdata)) begin
         errors++;
         $display("ERROR: unknown value on cfg_ack or cfg_rdata");
       end

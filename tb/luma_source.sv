@@ -86,7 +86,7 @@ module luma_source #(
     int          level;
     seed_a = seed + frame_index;
     if (!FRAME_B)
-      return source(seed_a, x, y)[7:0];
+      return 8'(source(seed_a, x, y));
     seed_b = seed_a + seed_b_offset;
     level = (int'(gain) * int'(source(seed_b, x - int'(move_x), y - int'(move_y)))) >>> 4;
     level = level + int'(offset);

@@ -10,7 +10,6 @@ module fourstate_tb;
   localparam int RESET_CYCLES = 6;
   localparam int IDLE_CYCLES = 300;
   localparam int ACCESS_LIMIT = 50;
-  localparam int REPORT_LIMIT = 40;
 
   // clocks
   logic core_clk = 1'b0;
@@ -72,55 +71,19 @@ module fourstate_tb;
   );
 
   // watched outputs
-  localparam int OUTPUTS = 7;
-  localparam int CFG_FIRST = 5;
+  output_watch u_watch (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .luma_a_ready(luma_a_ready),
+    .luma_b_ready(luma_b_ready),
+    .tvec_ready(tvec_ready),
+    .mv_valid(mv_valid),
+    .scan_out(scan_out),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata)
+  );
 
-  string names [OUTPUTS] = '{"luma_a_ready", "luma_b_ready", "tvec_ready", "mv_valid",
-                             "scan_out", "cfg_ack", "cfg_rdata"};
-
-  logic [OUTPUTS-1:0] unknown;
-  logic [OUTPUTS-1:0] armed = '0;
-  logic [OUTPUTS-1:0] flagged = '0;
-  int                 reports = 0;
-  int                 unknown_events = 0;
-  int                 errors = 0;
-
-  assign unknown = {$isunknown(cfg_rdata), $isunknown(cfg_ack), $isunknown(scan_out),
-                    $isunknown(mv_valid), $isunknown(tvec_ready), $isunknown(luma_b_ready),
-                    $isunknown(luma_a_ready)};
-
-  function automatic string value_text(input int index);
-    case (index)
-      0: return $sformatf("%b", luma_a_ready);
-      1: return $sformatf("%b", luma_b_ready);
-      2: return $sformatf("%b", tvec_ready);
-      3: return $sformatf("%b", mv_valid);
-      4: return $sformatf("%h", scan_out);
-      5: return $sformatf("%b", cfg_ack);
-      default: return $sformatf("%h", cfg_rdata);
-    endcase
-  endfunction
-
-  // Every change into or out of an unknown value is reported, zero-time
-  // glitches included, because the outputs come straight from registers.
-  always @(unknown or armed) begin
-    for (int i = 0; i < OUTPUTS; i++) begin
-      if (armed[i] && unknown[i] && !flagged[i]) begin
-        flagged[i] = 1'b1;
-        unknown_events++;
-        if (reports < REPORT_LIMIT) begin
-          reports++;
-          $display("UNKNOWN %s = %s at %.3f ns", names[i], value_text(i), $realtime);
-        end
-      end else if (flagged[i] && !unknown[i]) begin
-        flagged[i] = 1'b0;
-        if (reports < REPORT_LIMIT) begin
-          reports++;
-          $display("KNOWN %s = %s at %.3f ns", names[i], value_text(i), $realtime);
-        end
-      end
-    end
-  end
+  int errors = 0;
 
   // gated clock edges
   logic gated_any;
@@ -176,21 +139,6 @@ module fourstate_tb;
     $display("PHASE %s at %.3f ns", name, $realtime);
   endfunction
 
-  // arm each domain 100 ps after the third edge of its clock from time zero
-  initial begin
-    repeat (3) @(posedge core_clk);
-    #0.1;
-    armed[CFG_FIRST-1:0] = '1;
-    phase("core_armed");
-  end
-
-  initial begin
-    repeat (3) @(posedge cfg_clk);
-    #0.1;
-    armed[OUTPUTS-1:CFG_FIRST] = '1;
-    phase("cfg_armed");
-  end
-
   // run
   initial begin
     logic [31:0] result;
@@ -240,7 +188,7 @@ module fourstate_tb;
     phase("end");
 
     $display("END unknown_events %0d errors %0d gated_edges %0d at %.3f ns",
-             unknown_events, errors, gated_edges, $realtime);
+             u_watch.unknown_events, errors, gated_edges, $realtime);
     $finish(0);
   end
 

@@ -73,7 +73,9 @@ route repair hold with `HB1xp67` alone (21 ps at fast for 40 ps at slow)
 and derives the margins again from runs F06 to F15: placement 70, tree 15
 and global route 0 ps (`doc/backend.rst`, section Stage margins). Setup
 rose from +41.9 ps (F15) to +76.1 ps at SS, and hold at FF from +7.4 to
-+7.9 ps. The commits after `b93a8d0` change documents and run records.
++7.9 ps. The commits after `b93a8d0` change documents, run records and
+tests (the four-state check's frame testbench, two lines of the testbench
+models), none of which the layout reads.
 
 The integration notes (`doc/integration.rst`) take their figures from F16
 and S19, written by `scripts/integration_figures.py` on F16's build (the
@@ -150,7 +152,8 @@ tree), the bit-exact model and its cases, the full RTL (32 lanes), the
 testbench with all twelve runs passing (fifteen tests, two runs carrying
 several), coverage and mutants at the sign-off bars (1,207 of 1,207 lines and 514 of
 514 branches; mutants 26 of 30 and 16 of 20 in control logic, the survivors each shown invisible at the ports in
-`doc/verification.rst`), the four-state reset check, the constraints of
+`doc/verification.rst`), the four-state check (the reset, and one frame
+through the datapath that shows an undriven net at `mv_data`), the constraints of
 both modes, the flow to GDS with an ECO on the routed database and the
 router's check ahead of it, the hand-off views with their check (`make
 views`, `make views-check`, which also reads the hand-off functional SDC
@@ -217,7 +220,7 @@ sign-off: only its verdict SIGNOFF PASS signs the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, four-state reset check and sequencer unit test, the `signoff` bench with coverage and mutants, and the flow through placement with the floorplan check and `signoff --early`, the three side by side with their logs in `build/ci` (20 min 44 s from a clean clone on 4 cores, against 28 min 07 s one after another; 27 min 44 s on nine cores, at `4c42939`; 25 min 27 s beside a sign-off run, at `b0ed08b`) |
+| `make ci` | the test command: model checks, four-state check with its self-test and sequencer unit test, the `signoff` bench with coverage and mutants, and the flow through placement with the floorplan check and `signoff --early`, the three side by side with their logs in `build/ci` (20 min 44 s from a clean clone on 4 cores, against 28 min 07 s one after another; 27 min 44 s on nine cores, at `4c42939`; 25 min 27 s beside a sign-off run, at `b0ed08b`) |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, each stage redone only when its inputs' content changes |
 | `make stitch cts route detail eco final` | scan stitching, clock tree, global route with repair, detailed route with fill, the ECO, and the final views with the GDS |
 | `make eco` | the router's check on the routed database, the ECO on it (`doc/backend.rst`) and the check again on the ECO's result, which the final stage reads |
@@ -226,7 +229,7 @@ sign-off: only its verdict SIGNOFF PASS signs the block off.
 | `make views-check` | the hand-off functional SDC read as a top reads it (`scan_en` must be held), then the timing models against the block's own port timing on the final views |
 | `make scan-shift idle-power physical-checks` | the project's own checks on the final views (`doc/checks.rst`) |
 | `make sequencer-test` | the sequencer alone, with the enable cleared in the cycle in which a frame begins (review finding R18) |
-| `make gate-level-selftest physical-checks-selftest sequencer-test-selftest views-check-selftest` | each own check on bad inputs, and the sequencer test on mutated copies of the sequencer, which they must fail |
+| `make fourstate-selftest gate-level-selftest physical-checks-selftest sequencer-test-selftest views-check-selftest` | each own check on bad inputs, and the sequencer test on mutated copies of the sequencer, which they must fail |
 | `make cases` | regenerates the bench cases from the model |
 | `python3 scripts/rc_table.py build/physical_checks/rc_table/layers.tsv RUN > tech/rc_table.tcl` | regenerates the flow's wire RC from the RC table check's fit of a routed database (`doc/backend.rst`, section Wire RC) |
 
