@@ -220,7 +220,7 @@ sign-off: only its verdict SIGNOFF PASS signs the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, four-state check with its self-test and sequencer unit test, the `signoff` bench with coverage and mutants, and the flow through placement with the floorplan check and `signoff --early`, the three side by side with their logs in `build/ci` (20 min 44 s from a clean clone on 4 cores, against 28 min 07 s one after another; 27 min 44 s on nine cores, at `4c42939`; 25 min 27 s beside a sign-off run, at `b0ed08b`) |
+| `make ci` | the test command: model checks, four-state check with its self-test and sequencer unit test, the `signoff` bench with coverage and mutants, and the flow through placement with the floorplan check and `signoff --early`, the three side by side with their logs in `build/ci` (20 min 44 s from a clean clone on 4 cores, against 28 min 07 s one after another; 27 min 44 s on nine cores, at `4c42939`; 25 min 27 s beside a sign-off run, at `b0ed08b`; 28 min 10 s alone, with an empty HOME, at `91151b7`) |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement, each stage redone only when its inputs' content changes |
 | `make stitch cts route detail eco final` | scan stitching, clock tree, global route with repair, detailed route with fill, the ECO, and the final views with the GDS |
 | `make eco` | the router's check on the routed database, the ECO on it (`doc/backend.rst`) and the check again on the ECO's result, which the final stage reads |
